@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again for later changes to the architecture. Each finding below was shown by
+a concrete failing case. The table keeps the case, its severity, the fix that
+the specification adopted and the test or run that covers it. Bench runs are
+named by their plusargs (``tess_top_tb`` and ``tess_tile_tb``). Runs of the
+flow are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A record without the factor cannot be placed. At ring 1, the mid-side
+       vertex of *n* = 16 (*k* = 14, *a* = 7) and of *n* = 18 (*k* = 16,
+       *a* = 8) have equal coordinates but lie at P = 0.4792 and 0.4815.
+     - serious
+     - The record carries *n* in 7 bits. The output index is 21 bits and the
+       ring index 5 bits.
+     - ``model/tess_model.py --check`` decodes every record of every factor
+       1 to 64 to P and checks the tiling. Both benches compare every record
+       bit, *n* included.
+   * - R2
+     - Staging pairs under their 67 um tile columns leave 0.5 um for two
+       macros' 521 pins each.
+     - serious
+     - One staging row across the die, about 10 um of pin channel at each
+       macro's pin edge, nets leaving on M5 to M7 over the macros. The
+       staging row sets the die width.
+     - The top's floorplan run and its layout picture of the south band
+       (``runs/``). Global routing of the top follows the first full pass.
+   * - R3
+     - ``wave_ready`` cannot reach the queue's clock-gate enables: about
+       184 ps remain against 200 to 240 ps of wire and fan-out.
+     - serious
+     - Three-entry output queue, loaded under a registered tail pointer and
+       read through a 3:1 multiplexer under a registered head pointer.
+       ``wave_ready`` drives only the head side.
+     - The ``wave_ready`` paths in the top's placed timing report at the slow
+       corner (``runs/``).
+   * - R4
+     - With a balanced tree the tile's record registers launch with the
+       staging SRAM clock, and 2,048 staging pins and 512 table write pins
+       miss the macro's 50 ps hold at the fast corner.
+     - serious
+     - The SRAM clocks are tapped about 50 ps ahead of their drivers. The
+       tile's ``out_record`` has a minimum output delay, so that any further
+       hold fix sits inside the tile.
+     - The tile's SDC (minimum output delay). Hold at the fast corner on
+       every SRAM pin follows the clock tree of the first full pass.
+   * - R5
+     - A registered ``patch_ready`` is still high at the edge at which
+       ``rst_n`` is first sampled low, so a patch is handed over and then
+       lost. ``wave_valid`` and the AXI outputs behave alike.
+     - serious
+     - Each handshake output is gated by its domain's reset pin after its
+       port register, and the resets have input budgets that fit these paths.
+     - ``tess_top_tb`` runs ``test=reset_core``, ``test=reset_axi`` and
+       ``test=reset_both``.
+   * - R6
+     - Counters on ``axi_clk`` lose core events: at factor 64, 16 waves leave
+       in 8 ``axi_clk`` cycles, and one-cycle events on the other phase are
+       never seen.
+     - serious
+     - Counters and sticky bits are kept on ``clk`` and read as levels over
+       the synchronous path.
+     - ``tess_top_tb`` run ``test=counters``, with one-cycle events on both
+       phases of ``axi_clk``.
+   * - R7
+     - The latency table counted one tile rank more than the stage names
+       ``s01_`` to ``s17_``.
+     - serious
+     - ``TILE_LATENCY`` counts the ranks from ``s01_`` to the record register
+       inclusive, and the staging write delay derives from it.
+     - ``tess_tile_tb`` asserts that ``out_valid`` follows ``in_valid`` by
+       exactly ``TILE_LATENCY`` cycles in every run. ``tess_top_tb`` prints
+       ``first_wave_cycles``.
+   * - R8
+     - The 27-cycle first-wave bound cannot hold for a patch queued behind
+       others: a factor-16 patch behind a factor-64 patch waits about
+       400 cycles.
+     - minor
+     - The bound applies to a patch accepted into an idle block.
+     - ``tess_top_tb`` run ``test=workload`` measures it from idle.
+   * - R9
+     - With a two-entry queue each cycle of back-pressure cost the link a
+       second cycle.
+     - minor
+     - The three-entry queue of R3.
+     - ``tess_top_tb`` run ``test=backpressure`` prints waves taken against
+       ready cycles.
+   * - R10
+     - The table bypass could overwrite a patch in flight, or reorder two
+       patches while the last FIFO word is read.
+     - minor
+     - A word bypasses only when the FIFO is empty, no FIFO read is in flight
+       and the dispatcher loads a word at that edge.
+     - ``tess_top_tb`` run ``test=back_to_back``.
+   * - R11
+     - The top's estimate of 14,000 cells is below what its units need.
+     - minor
+     - The plan carries about 20,000 cells for the top, and ``TILES`` is set
+       from the measured counts.
+     - First synthesis, counts per unit in ``runs/``.
+   * - R12
+     - After staging has once filled, a bank conflict recurs. With
+       ``TILE_LATENCY`` = 16 a credit returned by the read at edge *e* is used
+       by a wave written at *e* + 18 into the bank then due to be read, so the
+       read waits, the next write slot is empty, the bank phase flips and the
+       conflict comes back every 19 cycles. At factor 17 the link carries
+       16 × 27/28 × 18/19 = 14.6 full waves in 16 cycles.
+     - serious
+     - The dispatcher issues wave *w* only at an edge whose parity equals
+       *w* mod 2, so each bank's writes keep a fixed phase. First-wave latency
+       grows by at most one cycle.
+     - ``tess_top_tb`` run ``test=staging_conflict`` stalls the link until
+       staging is full, then measures full waves per 16 cycles at factors 17
+       and 16.

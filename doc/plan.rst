@@ -1,0 +1,347 @@
+Arcosolium-TESS specification
+=============================
+
+Arcosolium-TESS is the tessellator of the GPU. It takes patches of the
+triangle domain with one integer tessellation factor *n* (uniform integer
+partitioning), cuts each patch into concentric rings and emits every triangle
+of the patch as a 128-bit record. Sixteen identical tiles each produce one
+record per cycle, so a patch leaves the block as waves of 16 records on a
+2,048-bit valid/ready link to the wave packer. The block is hardened in ASAP7
+as one macro, with the tile (``tess_tile``) as a hardened partition placed 16
+times in the top (``tess_top``).
+
+The ports and registers are specified in :doc:`interface`. The findings of the
+plan's review and the tests that cover them are in :doc:`design_review`.
+
+Function
+--------
+
+Rings
+~~~~~
+
+A patch of factor *n* (1 to 64) is cut into rings numbered from *r* = 0 at
+the patch boundary. Ring *r* has *k* = *n* − 2\ *r* segments on each of its
+three sides. It holds 6(*k* − 1) triangles, or one triangle when *k* = 1. An
+odd factor ends with a ring of *k* = 1. An even factor ends with a ring of
+*k* = 2, whose inner ring is the centre point (*k* = 0).
+
+The triangles are numbered from 0 in ring order, outer ring first. The ring
+prefix sum *S*\ (*r*), the number of triangles in rings 0 to *r* − 1, has the
+closed form
+
+.. math::
+
+   S(r) = 6r(n - r) \quad \text{for } r \le \lfloor n/2 \rfloor,
+   \qquad S(r) = T(n) \quad \text{for larger } r,
+
+where *T*\ (*n*) is the patch total, 1.5\ *n*\ :sup:`2` for even *n* and
+1.5\ *n*\ :sup:`2` − 0.5 for odd *n*. *T*\ (64) = 6,144, so a triangle number
+takes 13 bits. Triangle *t* lies in ring *r* when
+*S*\ (*r*) ≤ *t* < *S*\ (*r* + 1). The tile finds *r* as the number of the
+prefix sums *S*\ (1) to *S*\ (32) that are at most *t*. Note that *S*\ (32) =
+*T*\ (*n*) for every factor, so *t* = *S*\ (32) − 1 is the patch's last
+triangle.
+
+Sides and strips
+~~~~~~~~~~~~~~~~
+
+Within ring *r* (*k* ≥ 2) a triangle has the offset *o* = *t* − *S*\ (*r*).
+Each side strip holds *m* = 2(*k* − 1) triangles, so the side is
+*s* = ⌊\ *o*/*m*\ ⌋ (0, 1 or 2) and the position in the strip is
+*p* = *o* − *sm*. The tile finds *s* with two compares against *m* and 2\ *m*.
+
+The strip of side *s* lies between the outer ring, whose side has the
+vertices *O*\ :sub:`0` to *O*\ :sub:`k`, and the inner ring (*k* − 2
+segments), whose side has the vertices *I*\ :sub:`0` to *I*\ :sub:`k−2`.
+Vertex *I*\ :sub:`j` sits opposite *O*\ :sub:`j+1`. The strip holds *k*
+outer triangles, each with an edge on the outer side, and *k* − 2 inner
+triangles, each with an edge on the inner side. They are taken in this order:
+
+=============================================  ===================  =========================================================
+position *p*                                   triangle             vertices (v0, v1, v2)
+=============================================  ===================  =========================================================
+even, or *p* = 2\ *k* − 3                      outer *i* = ⌈p/2⌉    *O*\ :sub:`i`, *O*\ :sub:`i+1`, *I*\ :sub:`min(i, k−2)`
+odd and *p* < 2\ *k* − 3                       inner *j* = ⌊p/2⌋    *I*\ :sub:`j+1`, *I*\ :sub:`j`, *O*\ :sub:`j+1`
+=============================================  ===================  =========================================================
+
+Every triangle is wound counter-clockwise in the patch, the same way as the
+patch corners *P*\ :sub:`0`, *P*\ :sub:`1`, *P*\ :sub:`2`. The ring of
+*k* = 1 holds the single triangle (*C*\ :sub:`0`, *C*\ :sub:`1`,
+*C*\ :sub:`2`) of its own corners. On a ring of *k* = 2 the inner vertex of
+both outer triangles of a side is the centre point.
+
+Ring coordinates
+~~~~~~~~~~~~~~~~
+
+Each ring is an equilateral triangle with corners *C*\ :sub:`0`,
+*C*\ :sub:`1`, *C*\ :sub:`2` that face the patch corners of the same
+numbers. Side *s* runs from *C*\ :sub:`s` to *C*\ :sub:`(s+1) mod 3`, so the
+three sides follow each other counter-clockwise. A vertex is given by its
+barycentric coordinates (*u*, *v*) in the frame of its own ring, the third
+(*w* = 1 − *u* − *v*) being implied. The vertex at position *a* (0 ≤ *a* ≤
+*K*) on side *s* of a ring of *K* segments has
+
+=======  ====================  ====================
+side     *u*                   *v*
+=======  ====================  ====================
+0        (*K* − *a*)/*K*       *a*/*K*
+1        0                     (*K* − *a*)/*K*
+2        *a*/*K*               0
+=======  ====================  ====================
+
+so every coordinate is a quotient *x*/*K* with 0 ≤ *x* ≤ *K*. *K* is *k*
+for a vertex on the outer ring of the strip and *k* − 2 for one on the inner
+ring. The vertex at position *K* of side *s* and the one at position 0 of the
+next side are the same corner, with the same coordinates. The six quotients
+of a triangle are computed by six dividers, including those whose numerator is
+0 or *K*.
+
+The centre point (*K* = 0) has *u* = *v* = 0x1555, the centroid's own
+coordinates 1/3 rounded. No division is made for it.
+
+Each quotient is rounded to the nearest value of unsigned 1.14 fixed point
+(1.0 is 0x4000), with ties to even. Note that no tie can occur: for *K* ≤ 64,
+*x* × 2\ :sup:`14`/*K* is never an odd multiple of one half, because *K* has
+at most six factors of two. The rule is kept because it defines the rounding
+without reference to the divisor range.
+
+Mapping onto the patch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A consumer places a vertex of a ring with *K* segments from its record as
+
+.. math::
+
+   L = u P_0 + v P_1 + (1 - u - v) P_2, \qquad
+   P = G + \frac{K}{n}\,(L - G),
+
+where *G* is the centroid of the patch and *n* the factor carried in the same
+record. The inner-ring flag of the vertex tells whether *K* is the record's
+*k* = *n* − 2\ *r* or *k* − 2. The record carries *n* because *K* and the
+coordinates alone do not fix *P* (ring 1 of *n* = 16 and of *n* = 18 give the
+same coordinates at their mid-side vertices, at different points).
+
+Division
+~~~~~~~~
+
+Each divider is a radix-2 digit recurrence with the digit set {−1, 0, 1} and
+a carry-save remainder, as described in *Redundant arithmetic algorithms*
+(section 3, division) and compared with the non-redundant forms in
+*Division algorithms on FPGA compared* (radix-2 SRT and SRT with carry-save
+adders). The divisor is normalized by a leading-zero shift that is applied to
+the numerator as well, so the quotient is unchanged. Each quotient digit is
+selected from the four leading bits of the redundant remainder, and the
+quotient is assembled by on-the-fly conversion, which keeps *Q* and *Q* − 1
+so that a negative digit needs no carry propagation. Sixteen iterations give
+the quotient to 2\ :sup:`−15`. A negative final remainder selects *Q* − 1,
+and the bit below 2\ :sup:`−14` with the final remainder's zero test then
+decides the rounding. The restoring and non-restoring forms of *Fixed-point
+division methods* (digit recurrence) were not chosen, because each of their
+iterations needs a full-width carry-propagate subtraction.
+
+Formats
+-------
+
+Patch word
+~~~~~~~~~~
+
+=========  ======  ==========================================================
+bits       field   meaning
+=========  ======  ==========================================================
+15:0       id      patch ID
+36:16      base    output base index
+43:37      factor  tessellation factor *n*
+63:44      —       reserved, must be zero
+=========  ======  ==========================================================
+
+A factor of 0 culls the patch. It is counted and produces no wave. A factor
+above 64 is clamped to 64 and counted. A patch with a nonzero reserved field
+sets the sticky ``RESERVED_ERROR`` status bit and is otherwise processed as if
+the field were zero.
+
+Table word
+~~~~~~~~~~
+
+=========  =============================================================
+bits       field
+=========  =============================================================
+415:0      *S*\ (1) to *S*\ (32), 13 bits each, *S*\ (j) at [13j − 1 : 13j − 13]
+422:416    factor *n* (after clamping)
+438:423    patch ID
+459:439    base index
+511:460    zero
+=========  =============================================================
+
+Bits 255:0 are held in ``u_table_lo`` and bits 511:256 in ``u_table_hi``.
+
+Record
+~~~~~~
+
+=========  ===================================================================
+bits       field
+=========  ===================================================================
+14:0       vertex 0, *u*
+29:15      vertex 0, *v*
+44:30      vertex 1, *u*
+59:45      vertex 1, *v*
+74:60      vertex 2, *u*
+89:75      vertex 2, *v*
+110:90     output index, base plus triangle number, modulo 2\ :sup:`21`
+117:111    factor *n*
+122:118    outer ring index *r*
+125:123    inner-ring flag of vertex 0, 1 and 2 (bit 123 for vertex 0)
+126        lane valid
+127        last triangle of the patch
+=========  ===================================================================
+
+A lane that carries no triangle has an all-zero record.
+
+Waves
+~~~~~
+
+Each patch starts a new wave. Wave *i* of a patch carries triangles 16\ *i*
+to 16\ *i* + 15 in lanes 0 to 15 (``wave_data[128l +: 128]`` for lane *l*).
+The last wave of a patch has its unused lanes zero. A patch of factor *n*
+gives ⌈\ *T*\ (*n*)/16⌉ waves, of which ⌊\ *T*\ (*n*)/16⌋ are full. Waves
+leave in the order in which their patches were accepted.
+
+Units and pipeline
+------------------
+
+=====================  =====  =====================================================================
+unit                   level  function
+=====================  =====  =====================================================================
+patch input and setup  top    registers the patch, decodes cull and clamp, computes *S*\ (1) to
+                              *S*\ (32) in closed form in two stages and forms the table word
+patch table            top    a FIFO of 64 table words in two 64x256 SRAMs, with a next-word register
+                              ahead of the dispatcher and the bypass of R10
+dispatcher             top    loads one table word per patch into the broadcast register and
+                              issues one wave per cycle, lane *l* getting triangle 16\ *i* + *l*
+broadcast              top    the table word register, cloned by the flow, and the per-lane valid
+                              and triangle registers
+tile                   tile   ring search, side and strip position, the three vertices, six
+                              dividers, rounding and the record register
+staging write          top    records go from the tile pins straight into staging, wave *w* into bank
+                              *w* mod 2 at row (*w*/2) mod 64, under a write delay line of
+                              ``TILE_LATENCY`` ranks
+staging read and queue top    one wave read per cycle into a three-entry output queue that drives the
+                              link through a 3:1 multiplexer under its registered head pointer
+registers              top    AXI4-Lite slave on ``axi_clk``; counters, status and sticky errors on
+                              ``clk``
+=====================  =====  =====================================================================
+
+Dispatch and staging
+~~~~~~~~~~~~~~~~~~~~
+
+Staging holds 128 waves, and the dispatcher issues a wave only when it holds
+a staging credit, so the tiles never stall. A credit is taken when a wave is
+issued and returned when the wave is read out of staging. Each staging macro
+is single-port. A write always wins, and a read that meets a write to the same
+bank waits one cycle.
+
+The dispatcher issues wave *w* only at an edge whose parity (a free-running
+phase bit) equals *w* mod 2. Every write to bank A then falls on edges of one
+parity and every write to bank B on the other, whatever gaps the credits
+cause. A read that meets a write therefore waits once and then stays out of
+phase with the writes for as long as reads follow each other. Without the
+rule a missing credit shifts the write phase, and once staging has filled the
+conflict recurs: with ``TILE_LATENCY`` = 16 a read returned at edge *e* is
+written back at *e* + 18 into the bank that is then due to be read, and the
+link settles at 18 waves in 19 cycles, below the 15 full waves in 16 cycles
+of the requirements at factor 17. The rule costs at most one cycle of
+first-wave latency.
+
+The dispatcher loads the next patch's table word at the edge at which it
+issues the current patch's last wave, from the next-word register, so that
+consecutive patches leave no gap. A patch of factor 17 gives 27 full waves in
+28, which leaves no room for a gap at the 15 in 16 of the requirements.
+
+A staging read is issued from registered state alone, when the output queue
+will have a free entry as the data arrives two edges later, without counting
+any transfer on the link. ``wave_ready`` drives only the queue's head pointer
+and head-side state, so its path from the pin is short (R3). The wave and
+stall counters take the head pointer's change one cycle later.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+``TILE_LATENCY`` (*L*) is the number of register ranks of the tile from its
+input register (``s01_``) to its record register (``sNN_`` with NN = *L*)
+inclusive. The table gives the edges of a patch accepted into an idle block
+(table empty, dispatcher idle, link ready).
+
+=========================================================  ==================
+step                                                       edge
+=========================================================  ==================
+patch accepted (input register loads)                      0
+setup, two stages                                          1, 2
+broadcast and lane registers load (bypass)                 3, or 4 for parity
+tile input register ``s01_`` loads                         4
+record register loads, record at the tile pins             3 + *L*
+staging SRAM written                                       4 + *L*
+staging SRAM read                                          5 + *L*
+first wave in the output queue, on the link                6 + *L*
+=========================================================  ==================
+
+With *L* = 17 the first wave is on the link after edge 23, or 24 when the
+parity rule makes the dispatcher wait, within the 27 cycles allowed. A patch
+queued behind others waits for the dispatcher, so the bound does not apply to
+it.
+
+Memories
+--------
+
+=====================================================  ===================  ==============================
+instances                                              macro                use
+=====================================================  ===================  ==============================
+``u_table_lo``, ``u_table_hi``                         ``fakeram7_64x256``  patch table, bits 255:0 and
+                                                                            511:256
+``u_stage_a_0`` to ``u_stage_a_7``,                    ``fakeram7_64x256``  staging banks A and B; macro
+``u_stage_b_0`` to ``u_stage_b_7``                                          *j* holds lanes 2\ *j* and
+                                                                            2\ *j* + 1
+=====================================================  ===================  ==============================
+
+Every macro sits behind the wrapper ``tess_sram_64x256``. The kit ships no
+model for this macro, so the project's behavioural model
+(``rtl/models/fakeram7_64x256.sv``) gives read data only after an edge at which
+``ce_in`` is high and ``we_in`` low. After any other edge its output is a
+changing pseudo-random word, so no logic can depend on it. The macro has a
+typical timing view only, which the constraints derate by 10%. Its
+clock-to-output is 218 ps, and every input needs 50 ps of setup and hold. All
+its pins are on one edge, on M4, so figures that rest on its timing are
+estimates.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  =============================================================
+clock          period    used by
+=============  ========  =============================================================
+``clk``        938 ps    all core logic, every SRAM and every tile
+``axi_clk``    1,876 ps  the AXI4-Lite slave and its registers
+=============  ========  =============================================================
+
+``axi_clk`` is ``clk`` divided by two outside the block. The block assumes
+that every rising edge of ``axi_clk`` coincides at the pins with a rising edge
+of ``clk``, so the two clocks are timed together and no synchronizer stands
+between them. The top's clock trees must give both clocks the same insertion
+delay. You must keep the divider's output edge aligned with the core clock's
+at the block's pins, within the port skew that the integration budget allows.
+
+The resets, their minimum lengths and their effects are given in
+:doc:`interface`. Only control state is reset (valid bits, pointers, credits,
+counters and state machines). Datapath registers are not, which keeps the
+reset net small.
+
+======  ===========  ===========  ==========================================
+mode    ``clk``      ``axi_clk``  held by case analysis
+======  ===========  ===========  ==========================================
+func    938 ps       1,876 ps     ``scan_en`` = 0
+shift   5.0 ns       5.0 ns       ``scan_en`` = 1
+======  ===========  ===========  ==========================================
+
+Every flop is a scan flop and every clock gate is an integrated gate whose
+test enable is ``scan_en``. The RTL of both levels has the scan ports, with
+the outputs tied low until the chains are stitched. Chains never mix the two
+clocks: chains 0 to 5 of the top are on ``clk`` and chains 6 and 7 on
+``axi_clk``. The tile has four chains on ``clk``.
