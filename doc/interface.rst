@@ -135,8 +135,11 @@ data may come in either order. The write is made at the first ``axi_clk``
 edge after both are held, and ``bvalid`` rises after that edge. ``arready``
 is high while no read response is pending. A read returns the register's value
 as it was just before the edge at which the read address was taken, and
-``rvalid`` rises after that edge. A counter read so includes every event of
-the ``clk`` cycles that ended at that edge.
+``rvalid`` rises after that edge. The counters and status bits are
+registered on ``clk`` before they are read. A read taken at edge *A*
+includes every event at ``clk`` edges up to *A* − 2, and none after *A* − 1.
+``WAVES`` and ``STALLS`` are taken from the queue's head pointer, so they lag
+one more edge and include the transfers up to *A* − 3.
 
 Where requests meet
 -------------------
