@@ -58,6 +58,10 @@ port               width  dir  meaning
 ``out_record``     128    out  the record, all zero when ``out_valid`` is low
 =================  =====  ===  ==============================================================
 
+Whenever ``in_valid`` is high, ``in_triangle`` must be a triangle of the
+patch whose table word is on ``in_table`` (below *S*\ (32)). The tile's
+assertions check this, and the top's dispatcher never breaks it.
+
 The tile has no back-pressure. A triangle sampled with ``in_valid`` high at
 edge *e* leaves on ``out_valid`` and ``out_record`` after edge
 *e* + ``TILE_LATENCY`` − 1, for every input sequence.

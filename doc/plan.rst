@@ -128,16 +128,25 @@ Each divider is a radix-2 digit recurrence with the digit set {−1, 0, 1} and
 a carry-save remainder, as described in *Redundant arithmetic algorithms*
 (section 3, division) and compared with the non-redundant forms in
 *Division algorithms on FPGA compared* (radix-2 SRT and SRT with carry-save
-adders). The divisor is normalized by a leading-zero shift that is applied to
-the numerator as well, so the quotient is unchanged. Each quotient digit is
-selected from the four leading bits of the redundant remainder, and the
-quotient is assembled by on-the-fly conversion, which keeps *Q* and *Q* − 1
-so that a negative digit needs no carry propagation. Sixteen iterations give
-the quotient to 2\ :sup:`−15`. A negative final remainder selects *Q* − 1,
-and the bit below 2\ :sup:`−14` with the final remainder's zero test then
-decides the rounding. The restoring and non-restoring forms of *Fixed-point
-division methods* (digit recurrence) were not chosen, because each of their
-iterations needs a full-width carry-propagate subtraction.
+adders). The divisor *K* and the numerator *x* are shifted left together until
+bit 6 of the divisor is set, so the divisor *D* lies in [1/2, 1) and the
+quotient is unchanged. The starting remainder is half the numerator, so the
+first digit is always 1 and its step is folded into the start. The remainder
+is kept as 9-bit two's-complement sum and carry vectors. Each digit is chosen
+from the 4-bit sum of the four leading bits of the two vectors of twice the
+remainder (weights −4, 2, 1 and 1/2): +1 if that sum is 0 or more, 0 if it is
+−1/2, and −1 if it is −1 or less. Eight bits per vector would let the estimate
+wrap, hence nine. The quotient is assembled by on-the-fly conversion, which
+keeps *Q* and *Q* − 1 so that a negative digit needs no carry propagation.
+
+Sixteen steps give *x*/(2\ *K*) to 2\ :sup:`−16`, that is *x*/*K* to
+2\ :sup:`−15`. The final remainder lies in [−\ *D*, *D*), and a negative one
+selects *Q* − 1. The quotient is exact when the final remainder is 0 or
+−\ *D*, which the zero test must include. The bit below 2\ :sup:`−14`, the
+exactness test and the last kept bit then decide the rounding. The restoring
+and non-restoring forms of *Fixed-point division methods* (digit recurrence)
+were not chosen, because each of their iterations needs a full-width
+carry-propagate subtraction.
 
 Formats
 -------
@@ -262,6 +271,35 @@ any transfer on the link. ``wave_ready`` drives only the queue's head pointer
 and head-side state, so its path from the pin is short (R3). The wave and
 stall counters take the head pointer's change one cycle later.
 
+Tile pipeline
+~~~~~~~~~~~~~
+
+``TILE_LATENCY`` is 12. Every tile register is named by its stage
+(``s01_`` to ``s12_``), so stage slack can be read by name. The dividers run
+two carry-save steps a stage: one step (digit estimate and decode, the digit's
+fan-out to the divisor multiplexer and a full-adder level) takes about 300 ps
+at the slow corner, so three would not close at 938 ps.
+
+=====  ==========================================================================
+stage  logic ahead of the stage's registers
+=====  ==========================================================================
+s01    input register (triangle, *S*\ (1) to *S*\ (32), *n*, base) and the tile's
+       reset rank
+s02    32 compares, ring number *r*, first half of the select of *S*\ (*r*), last flag
+s03    rest of the select, side and strip position, *k* and *k* − 2 normalized,
+       output index
+s04    the three vertices, six numerators, their shift, division step 2
+s05    division steps 3 and 4
+s06    to s11: division steps 5 to 16, two a stage
+s12    remainder sign and exactness, *Q* or *Q* − 1, rounding to 1.14, centre
+       point, record register
+=====  ==========================================================================
+
+Each stage's datapath registers are clocked through an integrated clock gate
+enabled by the stage's incoming valid bit. The valid bits are not gated. The
+record register is cleared when its stage is empty, so ``out_record`` is zero
+whenever ``out_valid`` is low.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
@@ -283,7 +321,7 @@ staging SRAM read                                          5 + *L*
 first wave in the output queue, on the link                6 + *L*
 =========================================================  ==================
 
-With *L* = 17 the first wave is on the link after edge 23, or 24 when the
+With *L* = 12 the first wave is on the link after edge 18, or 19 when the
 parity rule makes the dispatcher wait, within the 27 cycles allowed. A patch
 queued behind others waits for the dispatcher, so the bound does not apply to
 it.
@@ -345,3 +383,43 @@ test enable is ``scan_en``. The RTL of both levels has the scan ports, with
 the outputs tied low until the chains are stitched. Chains never mix the two
 clocks: chains 0 to 5 of the top are on ``clk`` and chains 6 and 7 on
 ``axi_clk``. The tile has four chains on ``clk``.
+
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the registers. The
+setup uncertainty is 28 ps and the hold uncertainty 8 ps at both corners. The
+constraints apply 5% early and late derates to cells and nets, and 10% to the
+SRAM, which has only a typical view.
+
+=======================  ==========  ==========  ================================================
+interface                input       output      room left inside the block (setup)
+=======================  ==========  ==========  ================================================
+patch input              420 ps      420 ps      490 ps from the pin to the input register
+wave output link         610 ps      610 ps      300 ps from the queue registers to the pin
+AXI4-Lite (``axi_clk``)  750 ps      750 ps      1,098 ps
+``rst_n``                100 ps      —           210 ps from the pin through the gate to
+                                                 ``wave_valid`` and ``patch_ready``
+``axi_rst_n``            750 ps      —           1,098 ps less the AXI output delay path
+=======================  ==========  ==========  ================================================
+
+``wave_ready`` has 300 ps from the pin to the head pointer registers, or
+about 255 ps after the derates, so it drives only those registers. The
+``rst_n`` budget follows from the wave link: 938 − 28 − 610 leaves 300 ps for
+the reset's input delay, the wire from the north pin to the gate at the south
+edge and the gate itself, and 100 ps of that is given to the outside.
+
+The tile is timed as a partition with budgets against the top's broadcast
+register and the staging SRAMs:
+
+==================================  ==========  ==================================================
+tile port                           budget      reason
+==================================  ==========  ==================================================
+``in_valid``, ``in_triangle``,      450 ps in   broadcast register to the tile's input register,
+``in_table``, ``rst_n``                         across up to 300 um of channel and M7
+``out_valid``, ``out_record``       400 ps out  record register to the staging pins, whose setup
+                                                is 55 ps derated
+``out_valid``, ``out_record``       −20 ps min  staging hold of 55 ps derated plus 8 ps uncertainty,
+                                                less the 50 ps by which the SRAM clocks are tapped
+                                                early, with 7 ps for skew between tile pins
+==================================  ==========  ==================================================
