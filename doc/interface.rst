@@ -130,6 +130,12 @@ lasts one ``clk`` cycle is counted in either phase of ``axi_clk``. They count
 from zero after a core reset, wrap at 2\ :sup:`32`, and are cleared by writing
 ``CONTROL`` with bit 1 set. An AXI reset leaves them as they are.
 
+A clear written at ``axi_clk`` edge *W* acts once, at the ``clk`` edge
+*W* + 1. Events at ``clk`` edges up to *W* are lost (transfers on the link up
+to *W* − 1 for ``WAVES`` and ``STALLS``), and every later event is counted.
+An event is taken here as the edge at which its transfer completes: a patch
+accepted, a wave taken, or a cycle of stall ending.
+
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
