@@ -181,17 +181,17 @@ an edge at which that reset is sampled low. ``patch_ready`` and
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid``
 by ``axi_rst_n``.
 
-============  ======================================================================  ==========================
-reset         what it does alone                                                       minimum length
-============  ======================================================================  ==========================
-``rst_n``     clears the patch input and setup, the patch table, the dispatcher,       4 ``clk`` cycles
-              the tile pipelines, staging and its credits, the output queue, the
-              counters and ``RESERVED_ERROR``. Every patch held is dropped, and no
-              wave of it leaves. The AXI registers keep their values.
-``axi_rst_n`` returns ``CONTROL`` to its defaults, so ``ENABLE`` falls and the core     2 ``axi_clk`` cycles
-              stops accepting patches but emits all that it holds. A pending AXI
-              response is dropped. The counters keep counting.
-============  ======================================================================  ==========================
+==============  ======================================================================  ==========================
+reset           what it does alone                                                       minimum length
+==============  ======================================================================  ==========================
+``rst_n``       clears the patch input and setup, the patch table, the dispatcher,       4 ``clk`` cycles
+                the tile pipelines, staging and its credits, the output queue, the
+                counters and ``RESERVED_ERROR``. Every patch held is dropped, and no
+                wave of it leaves. The AXI registers keep their values.
+``axi_rst_n``   returns ``CONTROL`` to its defaults, so ``ENABLE`` falls and the core      2 ``axi_clk`` cycles
+                stops accepting patches but emits all that it holds. A pending AXI
+                response is dropped. The counters keep counting.
+==============  ======================================================================  ==========================
 
 ``rst_n`` is distributed through three register ranks (one at the pin, one
 for each region of the top and one inside each tile), so the last of them

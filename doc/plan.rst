@@ -233,10 +233,10 @@ tile                   tile   ring search, side and strip position, the three ve
 staging write          top    records go from the tile pins straight into staging, wave *w* into bank
                               *w* mod 2 at row (*w*/2) mod 64, under a write delay line of
                               ``TILE_LATENCY`` ranks
-staging read and queue top    one wave read per cycle into a three-entry output queue that drives the
+output queue           top    one wave read per cycle into a three-entry output queue that drives the
                               link through a 3:1 multiplexer under its registered head pointer
-registers              top    AXI4-Lite slave on ``axi_clk``; counters, status and sticky errors on
-                              ``clk``
+registers              top    AXI4-Lite slave on ``axi_clk``, and the counters, status and sticky
+                              errors on ``clk``
 =====================  =====  =====================================================================
 
 Dispatch and staging
@@ -274,24 +274,31 @@ stall counters take the head pointer's change one cycle later.
 Tile pipeline
 ~~~~~~~~~~~~~
 
-``TILE_LATENCY`` is 12. Every tile register is named by its stage
-(``s01_`` to ``s12_``), so stage slack can be read by name. The dividers run
+``TILE_LATENCY`` is 13. Every tile register is named by its stage
+(``s01_`` to ``s13_``), so stage slack can be read by name. The dividers run
 two carry-save steps a stage: one step (digit estimate and decode, the digit's
 fan-out to the divisor multiplexer and a full-adder level) takes about 300 ps
 at the slow corner, so three would not close at 938 ps.
+
+The front end (``s02`` to ``s05``) is cut into four stages, each with less
+logic than a divider stage. Its paths start at wide fields with a large
+fan-out (the triangle number, *n* and the strip position), which lose more to
+wiring after placement than the divider's local paths do.
 
 =====  ==========================================================================
 stage  logic ahead of the stage's registers
 =====  ==========================================================================
 s01    input register (triangle, *S*\ (1) to *S*\ (32), *n*, base) and the tile's
        reset rank
-s02    32 compares, ring number *r*, first half of the select of *S*\ (*r*), last flag
-s03    rest of the select, side and strip position, *k* and *k* − 2 normalized,
-       output index
-s04    the three vertices, six numerators, their shift, division step 2
-s05    division steps 3 and 4
-s06    to s11: division steps 5 to 16, two a stage
-s12    remainder sign and exactness, *Q* or *Q* − 1, rounding to 1.14, centre
+s02    32 compares, one-hot select of the ring, select of *S*\ (*r*) in pairs,
+       last flag
+s03    ring number *r*, rest of the select of *S*\ (*r*), offset less *m* and
+       less 2\ *m*, *k* and *k* − 2
+s04    side and strip position, *k* and *k* − 2 normalized, gaps, the three
+       vertices with their shift and divisor, output index
+s05    six numerators and their shift, division step 2
+s06    to s12: division steps 3 to 16, two a stage
+s13    remainder sign and exactness, *Q* or *Q* − 1, rounding to 1.14, centre
        point, record register
 =====  ==========================================================================
 
@@ -321,7 +328,7 @@ staging SRAM read                                          5 + *L*
 first wave in the output queue, on the link                6 + *L*
 =========================================================  ==================
 
-With *L* = 12 the first wave is on the link after edge 18, or 19 when the
+With *L* = 13 the first wave is on the link after edge 19, or 20 when the
 parity rule makes the dispatcher wait, within the 27 cycles allowed. A patch
 queued behind others waits for the dispatcher, so the bound does not apply to
 it.

@@ -4,7 +4,7 @@ package tess_pkg;
   // tile array
   localparam int TILES = 16;
   localparam int LANES = 16;
-  localparam int TILE_LATENCY = 12;
+  localparam int TILE_LATENCY = 13;
 
   // formats
   localparam int TRIANGLE_BITS = 13;

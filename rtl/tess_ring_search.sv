@@ -2,13 +2,12 @@
 module tess_ring_search (
   input  logic [12:0]          triangle,
   input  logic [415:0]         prefix,
-  output logic [4:0]           ring,
+  output logic [31:1]          select,
   output logic [15:0][9:0]     partial,
   output logic                 overflow
 );
 
   logic [32:1] reached;
-  logic [31:1] select;
 
   // compare against every prefix sum
   always_comb begin
@@ -24,15 +23,7 @@ module tess_ring_search (
     end
   end
 
-  // encode the ring number
-  always_comb begin
-    ring = '0;
-    for (int j = 1; j < 32; j++) begin
-      ring = ring | ({5{select[j]}} & 5'(j));
-    end
-  end
-
-  // The ring start is selected in pairs here and merged in the next stage, which has the room for it.
+  // select the ring start in pairs
   always_comb begin
     for (int pair = 0; pair < 16; pair++) begin
       partial[pair] = {10{select[2 * pair + 1]}} & prefix[26 * pair + 9 -: 10];

@@ -1,15 +1,17 @@
-// Side and strip position
+// Side strip offsets
 module tess_strip (
   input  logic [9:0]      triangle,
   input  logic [15:0][9:0] partial,
   input  logic [4:0]      ring,
   input  logic [6:0]      factor,
-  output logic [1:0]      side,
-  output logic [6:0]      position
+  output logic [6:0]      offset,
+  output logic [6:0]      past_one,
+  output logic [6:0]      past_two,
+  output logic            below_one,
+  output logic            below_two
 );
 
   logic [9:0] start;
-  logic [6:0] offset;
   logic [9:0] first_sum;
   logic [9:0] first_carry;
   logic [9:0] second_sum;
@@ -18,8 +20,8 @@ module tess_strip (
   logic [9:0] one_carry;
   logic [9:0] two_sum;
   logic [9:0] two_carry;
-  logic [9:0] past_one;
-  logic [9:0] past_two;
+  logic [9:0] one_difference;
+  logic [9:0] two_difference;
 
   // merge the ring start
   always_comb begin
@@ -38,29 +40,19 @@ module tess_strip (
   assign first_carry = {(triangle[8:0] & ~start[8:0]) | (triangle[8:0] & ~{1'b0, factor, 1'b0}) | (~start[8:0] & ~{1'b0, factor, 1'b0}), 1'b0};
   assign one_sum = first_sum ^ first_carry ^ {3'b000, ring, 2'b11};
   assign one_carry = {(first_sum[8:0] & first_carry[8:0]) | (first_sum[8:0] & {2'b00, ring, 2'b11}) | (first_carry[8:0] & {2'b00, ring, 2'b11}), 1'b0};
-  assign past_one = one_sum + one_carry + 10'd1;
+  assign one_difference = one_sum + one_carry + 10'd1;
 
   // Subtract 2m as t + ~start + ~4n + 8r + 6.
   assign second_sum = triangle ^ ~start ^ ~{1'b0, factor, 2'b00};
   assign second_carry = {(triangle[8:0] & ~start[8:0]) | (triangle[8:0] & ~{factor, 2'b00}) | (~start[8:0] & ~{factor, 2'b00}), 1'b0};
   assign two_sum = second_sum ^ second_carry ^ {2'b00, ring, 3'b110};
   assign two_carry = {(second_sum[8:0] & second_carry[8:0]) | (second_sum[8:0] & {1'b0, ring, 3'b110}) | (second_carry[8:0] & {1'b0, ring, 3'b110}), 1'b0};
-  assign past_two = two_sum + two_carry;
+  assign two_difference = two_sum + two_carry;
 
-  // pick the side from the signs
-  always_comb begin
-    if (past_one[9]) begin
-      side = 2'd0;
-      position = offset;
-    end
-    else if (past_two[9]) begin
-      side = 2'd1;
-      position = past_one[6:0];
-    end
-    else begin
-      side = 2'd2;
-      position = past_two[6:0];
-    end
-  end
+  // low bits and signs of the differences
+  assign past_one = one_difference[6:0];
+  assign past_two = two_difference[6:0];
+  assign below_one = one_difference[9];
+  assign below_two = two_difference[9];
 
 endmodule

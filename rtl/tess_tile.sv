@@ -20,7 +20,7 @@ module tess_tile #(
   assign scan_out = '0;
 
   // The parameter only states the latency, which the stages below fix.
-  initial assert (TILE_LATENCY == 12);
+  initial assert (TILE_LATENCY == 13);
 
   // reset rank and valid bits
   logic s01_reset_n;
@@ -36,6 +36,7 @@ module tess_tile #(
   logic s10_valid;
   logic s11_valid;
   logic s12_valid;
+  logic s13_valid;
 
   always_ff @(posedge clk) begin
     s01_reset_n <= rst_n;
@@ -54,13 +55,14 @@ module tess_tile #(
     s10_valid <= s01_reset_n & s09_valid;
     s11_valid <= s01_reset_n & s10_valid;
     s12_valid <= s01_reset_n & s11_valid;
+    s13_valid <= s01_reset_n & s12_valid;
   end
 
-  assign out_valid = s12_valid;
+  assign out_valid = s13_valid;
 
   // stage clocks, enabled by the incoming valid bit
-  logic [12:1] stage_clock;
-  logic [12:1] stage_enable;
+  logic [13:1] stage_clock;
+  logic [13:1] stage_enable;
 
   assign stage_enable[1] = in_valid;
   assign stage_enable[2] = s01_valid;
@@ -73,11 +75,12 @@ module tess_tile #(
   assign stage_enable[9] = s08_valid;
   assign stage_enable[10] = s09_valid;
   assign stage_enable[11] = s10_valid;
+  assign stage_enable[12] = s11_valid;
 
   // The record register also runs one cycle after its last record and during reset, so that it returns to zero.
-  assign stage_enable[12] = s11_valid | s12_valid | ~s01_reset_n;
+  assign stage_enable[13] = s12_valid | s13_valid | ~s01_reset_n;
 
-  for (genvar stage = 1; stage <= 12; stage++) begin : g_gate
+  for (genvar stage = 1; stage <= 13; stage++) begin : g_gate
     tess_clock_gate u_gate (
       .CLK(clk),
       .ENA(stage_enable[stage]),
@@ -100,128 +103,157 @@ module tess_tile #(
   end
 
   // ring search
-  logic [4:0]       ring;
+  logic [31:1]      select;
   logic [15:0][9:0] partial;
   logic             overflow;
 
   tess_ring_search u_ring_search (
     .triangle(s01_triangle),
     .prefix(s01_prefix),
-    .ring(ring),
+    .select(select),
     .partial(partial),
     .overflow(overflow)
   );
 
+  // The ring number is encoded one stage later from the one-hot select, beside the merge of the ring start.
   // Offsets within a ring stay below 512, so ten low bits of the ring start are enough.
   logic [12:0]      s02_triangle;
+  logic [31:1]      s02_select;
   logic [15:0][9:0] s02_partial;
-  logic [4:0]       s02_ring;
   logic [6:0]       s02_factor;
   logic [20:0]      s02_base;
   logic             s02_last;
 
   always_ff @(posedge stage_clock[2]) begin
     s02_triangle <= s01_triangle;
+    s02_select <= select;
     s02_partial <= partial;
-    s02_ring <= ring;
     s02_factor <= s01_factor;
     s02_base <= s01_base;
     s02_last <= s01_triangle == s01_prefix[415:403] - 13'd1;
   end
 
-  // side and strip position
-  logic [1:0] side;
-  logic [6:0] position;
+  // encode the ring number
+  logic [4:0] ring;
+
+  always_comb begin
+    ring = '0;
+    for (int j = 1; j < 32; j++) begin
+      ring = ring | ({5{s02_select[j]}} & 5'(j));
+    end
+  end
+
+  // offsets on the three side strips
+  logic [6:0] offset;
+  logic [6:0] past_one;
+  logic [6:0] past_two;
+  logic       below_one;
+  logic       below_two;
 
   tess_strip u_strip (
     .triangle(s02_triangle[9:0]),
     .partial(s02_partial),
-    .ring(s02_ring),
+    .ring(ring),
     .factor(s02_factor),
-    .side(side),
-    .position(position)
+    .offset(offset),
+    .past_one(past_one),
+    .past_two(past_two),
+    .below_one(below_one),
+    .below_two(below_two)
   );
 
-  // segments of the outer and inner ring and their normalization
+  // segments of the outer and inner ring
   logic [6:0] segments;
   logic [6:0] inner_segments;
+
+  assign segments = s02_factor - {1'b0, ring, 1'b0};
+  assign inner_segments = s02_factor + ~{1'b0, ring, 1'b1};
+
+  // The side pick, the index add and the normalization are left to the next stage, which is shorter.
+  logic [6:0]  s03_offset;
+  logic [6:0]  s03_past_one;
+  logic [6:0]  s03_past_two;
+  logic        s03_below_one;
+  logic        s03_below_two;
+  logic [6:0]  s03_segments;
+  logic [6:0]  s03_inner_segments;
+  logic        s03_single;
+  logic        s03_centred;
+  logic [4:0]  s03_ring;
+  logic [6:0]  s03_factor;
+  logic [12:0] s03_triangle;
+  logic [20:0] s03_base;
+  logic        s03_last;
+
+  always_ff @(posedge stage_clock[3]) begin
+    s03_offset <= offset;
+    s03_past_one <= past_one;
+    s03_past_two <= past_two;
+    s03_below_one <= below_one;
+    s03_below_two <= below_two;
+    s03_segments <= segments;
+    s03_inner_segments <= inner_segments;
+    s03_single <= segments == 7'd1;
+    s03_centred <= segments == 7'd2;
+    s03_ring <= ring;
+    s03_factor <= s02_factor;
+    s03_triangle <= s02_triangle;
+    s03_base <= s02_base;
+    s03_last <= s02_last;
+  end
+
+  // pick the side from the signs
+  logic [1:0] side;
+  logic [6:0] position;
+
+  always_comb begin
+    if (s03_below_one) begin
+      side = 2'd0;
+      position = s03_offset;
+    end
+    else if (s03_below_two) begin
+      side = 2'd1;
+      position = s03_past_one;
+    end
+    else begin
+      side = 2'd2;
+      position = s03_past_two;
+    end
+  end
+
+  // normalize the outer and inner divisors
   logic [2:0] outer_shift;
   logic [5:0] outer_divisor;
   logic [2:0] inner_shift;
   logic [5:0] inner_divisor;
 
-  assign segments = s02_factor - {1'b0, s02_ring, 1'b0};
-  assign inner_segments = s02_factor + ~{1'b0, s02_ring, 1'b1};
-
   tess_normalize u_outer_normalize (
-    .segments(segments),
+    .segments(s03_segments),
     .shift(outer_shift),
     .divisor(outer_divisor)
   );
 
   tess_normalize u_inner_normalize (
-    .segments(inner_segments),
+    .segments(s03_inner_segments),
     .shift(inner_shift),
     .divisor(inner_divisor)
   );
 
-  // The gaps to the divisor are formed for both candidate positions of the strip one stage ahead of the vertices.
+  // gaps to the divisor for both candidate positions on the strip
   logic [6:0] outer_gap;
   logic [6:0] outer_gap_next;
   logic [6:0] inner_gap;
   logic [6:0] inner_gap_next;
 
-  assign outer_gap = segments - {1'b0, position[6:1]};
-  assign outer_gap_next = segments + ~{1'b0, position[6:1]};
-  assign inner_gap = inner_segments - {1'b0, position[6:1]};
-  assign inner_gap_next = inner_segments + ~{1'b0, position[6:1]};
+  assign outer_gap = s03_segments - {1'b0, position[6:1]};
+  assign outer_gap_next = s03_segments + ~{1'b0, position[6:1]};
+  assign inner_gap = s03_inner_segments - {1'b0, position[6:1]};
+  assign inner_gap_next = s03_inner_segments + ~{1'b0, position[6:1]};
 
   // the last position of a strip, 2k - 3, holds an outer triangle
   logic closing;
 
-  assign closing = position == {inner_segments[5:0], 1'b1};
-
-  logic [1:0]  s03_side;
-  logic [6:0]  s03_position;
-  logic [6:0]  s03_segments;
-  logic [6:0]  s03_inner_segments;
-  logic        s03_single;
-  logic        s03_centred;
-  logic [2:0]  s03_outer_shift;
-  logic [5:0]  s03_outer_divisor;
-  logic [2:0]  s03_inner_shift;
-  logic [5:0]  s03_inner_divisor;
-  logic        s03_closing;
-  logic [6:0]  s03_outer_gap;
-  logic [6:0]  s03_outer_gap_next;
-  logic [6:0]  s03_inner_gap;
-  logic [6:0]  s03_inner_gap_next;
-  logic [4:0]  s03_ring;
-  logic [6:0]  s03_factor;
-  logic [20:0] s03_index;
-  logic        s03_last;
-
-  always_ff @(posedge stage_clock[3]) begin
-    s03_side <= side;
-    s03_position <= position;
-    s03_segments <= segments;
-    s03_inner_segments <= inner_segments;
-    s03_single <= segments == 7'd1;
-    s03_centred <= segments == 7'd2;
-    s03_outer_shift <= outer_shift;
-    s03_outer_divisor <= outer_divisor;
-    s03_inner_shift <= inner_shift;
-    s03_inner_divisor <= inner_divisor;
-    s03_closing <= closing;
-    s03_outer_gap <= outer_gap;
-    s03_outer_gap_next <= outer_gap_next;
-    s03_inner_gap <= inner_gap;
-    s03_inner_gap_next <= inner_gap_next;
-    s03_ring <= s02_ring;
-    s03_factor <= s02_factor;
-    s03_index <= s02_base + 21'(s02_triangle);
-    s03_last <= s02_last;
-  end
+  assign closing = position == {s03_inner_segments[5:0], 1'b1};
 
   // vertices
   logic [2:0][1:0] vertex_side;
@@ -232,17 +264,17 @@ module tess_tile #(
   logic            centre;
 
   tess_vertex u_vertex (
-    .position(s03_position),
-    .side(s03_side),
+    .position(position),
+    .side(side),
     .segments(s03_segments),
     .inner_segments(s03_inner_segments),
     .single(s03_single),
     .centred(s03_centred),
-    .closing(s03_closing),
-    .outer_gap(s03_outer_gap),
-    .outer_gap_next(s03_outer_gap_next),
-    .inner_gap(s03_inner_gap),
-    .inner_gap_next(s03_inner_gap_next),
+    .closing(closing),
+    .outer_gap(outer_gap),
+    .outer_gap_next(outer_gap_next),
+    .inner_gap(inner_gap),
+    .inner_gap_next(inner_gap_next),
     .vertex_side(vertex_side),
     .vertex_position(vertex_position),
     .vertex_gap(vertex_gap),
@@ -251,76 +283,64 @@ module tess_tile #(
     .centre(centre)
   );
 
-  // numerators and divisors
+  // pick each vertex's shift and divisor
+  logic [2:0][2:0] shift;
   logic [2:0][5:0] divisor;
+
+  for (genvar v = 0; v < 3; v++) begin : g_divisor
+    assign shift[v] = inner[v] ? inner_shift : outer_shift;
+    assign divisor[v] = inner[v] ? inner_divisor : outer_divisor;
+  end
+
+  // The header holds the record fields above the coordinates, without the lane valid bit.
+  logic [2:0][1:0] s04_vertex_side;
+  logic [2:0][6:0] s04_vertex_position;
+  logic [2:0][6:0] s04_vertex_gap;
+  logic [2:0][6:0] s04_vertex_segments;
+  logic [2:0][2:0] s04_shift;
+  logic [2:0][5:0] s04_divisor;
+  logic            s04_centre;
+  logic [36:0]     s04_header;
+
+  always_ff @(posedge stage_clock[4]) begin
+    s04_vertex_side <= vertex_side;
+    s04_vertex_position <= vertex_position;
+    s04_vertex_gap <= vertex_gap;
+    s04_vertex_segments <= vertex_segments;
+    s04_shift <= shift;
+    s04_divisor <= divisor;
+    s04_centre <= centre;
+    s04_header <= {s03_last, inner, s03_ring, s03_factor, s03_base + 21'(s03_triangle)};
+  end
+
+  // numerators
   logic [5:0][6:0] complement;
 
   for (genvar v = 0; v < 3; v++) begin : g_numerator
-    assign divisor[v] = inner[v] ? s03_inner_divisor : s03_outer_divisor;
-
     tess_numerator u_numerator (
-      .side(vertex_side[v]),
-      .position(vertex_position[v]),
-      .gap(vertex_gap[v]),
-      .segments(vertex_segments[v]),
-      .shift(inner[v] ? s03_inner_shift : s03_outer_shift),
+      .side(s04_vertex_side[v]),
+      .position(s04_vertex_position[v]),
+      .gap(s04_vertex_gap[v]),
+      .segments(s04_vertex_segments[v]),
+      .shift(s04_shift[v]),
       .complement_u(complement[2 * v]),
       .complement_v(complement[2 * v + 1])
     );
   end
 
   // The first quotient digit is always one, so the first step is folded into the initial remainder (minus the complement) and quotient.
-  logic [5:0][8:0] sum_04;
-  logic [5:0][8:0] carry_04;
-  logic [5:0][1:0] quotient_04;
-  logic [5:0][1:0] quotient_less_04;
+  logic [5:0][8:0] sum_05;
+  logic [5:0][8:0] carry_05;
+  logic [5:0][1:0] quotient_05;
+  logic [5:0][1:0] quotient_less_05;
 
-  for (genvar c = 0; c < 6; c++) begin : g_divide_04
+  for (genvar c = 0; c < 6; c++) begin : g_divide_05
     tess_divider #(.DIGITS(1), .STEPS(1)) u_divider (
       .sum({2'b11, ~complement[c]}),
       .carry(9'd1),
-      .divisor(divisor[c / 2]),
+      .divisor(s04_divisor[c / 2]),
       .quotient(1'b1),
       .quotient_less(1'b0),
-      .next_sum(sum_04[c]),
-      .next_carry(carry_04[c]),
-      .next_quotient(quotient_04[c]),
-      .next_quotient_less(quotient_less_04[c])
-    );
-  end
-
-  // The header holds the record fields above the coordinates, without the lane valid bit.
-  logic [5:0][8:0] s04_sum;
-  logic [5:0][8:0] s04_carry;
-  logic [5:0][1:0] s04_quotient;
-  logic [5:0][1:0] s04_quotient_less;
-  logic [2:0][5:0] s04_divisor;
-  logic            s04_centre;
-  logic [36:0]     s04_header;
-
-  always_ff @(posedge stage_clock[4]) begin
-    s04_sum <= sum_04;
-    s04_carry <= carry_04;
-    s04_quotient <= quotient_04;
-    s04_quotient_less <= quotient_less_04;
-    s04_divisor <= divisor;
-    s04_centre <= centre;
-    s04_header <= {s03_last, inner, s03_ring, s03_factor, s03_index};
-  end
-
-  // division steps 3 and 4
-  logic [5:0][8:0] sum_05;
-  logic [5:0][8:0] carry_05;
-  logic [5:0][3:0] quotient_05;
-  logic [5:0][3:0] quotient_less_05;
-
-  for (genvar c = 0; c < 6; c++) begin : g_divide_05
-    tess_divider #(.DIGITS(2), .STEPS(2)) u_divider (
-      .sum(s04_sum[c]),
-      .carry(s04_carry[c]),
-      .divisor(s04_divisor[c / 2]),
-      .quotient(s04_quotient[c]),
-      .quotient_less(s04_quotient_less[c]),
       .next_sum(sum_05[c]),
       .next_carry(carry_05[c]),
       .next_quotient(quotient_05[c]),
@@ -330,8 +350,8 @@ module tess_tile #(
 
   logic [5:0][8:0] s05_sum;
   logic [5:0][8:0] s05_carry;
-  logic [5:0][3:0] s05_quotient;
-  logic [5:0][3:0] s05_quotient_less;
+  logic [5:0][1:0] s05_quotient;
+  logic [5:0][1:0] s05_quotient_less;
   logic [2:0][5:0] s05_divisor;
   logic            s05_centre;
   logic [36:0]     s05_header;
@@ -346,14 +366,14 @@ module tess_tile #(
     s05_header <= s04_header;
   end
 
-  // division steps 5 and 6
+  // division steps 3 and 4
   logic [5:0][8:0] sum_06;
   logic [5:0][8:0] carry_06;
-  logic [5:0][5:0] quotient_06;
-  logic [5:0][5:0] quotient_less_06;
+  logic [5:0][3:0] quotient_06;
+  logic [5:0][3:0] quotient_less_06;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_06
-    tess_divider #(.DIGITS(4), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(2), .STEPS(2)) u_divider (
       .sum(s05_sum[c]),
       .carry(s05_carry[c]),
       .divisor(s05_divisor[c / 2]),
@@ -368,8 +388,8 @@ module tess_tile #(
 
   logic [5:0][8:0] s06_sum;
   logic [5:0][8:0] s06_carry;
-  logic [5:0][5:0] s06_quotient;
-  logic [5:0][5:0] s06_quotient_less;
+  logic [5:0][3:0] s06_quotient;
+  logic [5:0][3:0] s06_quotient_less;
   logic [2:0][5:0] s06_divisor;
   logic            s06_centre;
   logic [36:0]     s06_header;
@@ -384,14 +404,14 @@ module tess_tile #(
     s06_header <= s05_header;
   end
 
-  // division steps 7 and 8
+  // division steps 5 and 6
   logic [5:0][8:0] sum_07;
   logic [5:0][8:0] carry_07;
-  logic [5:0][7:0] quotient_07;
-  logic [5:0][7:0] quotient_less_07;
+  logic [5:0][5:0] quotient_07;
+  logic [5:0][5:0] quotient_less_07;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_07
-    tess_divider #(.DIGITS(6), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(4), .STEPS(2)) u_divider (
       .sum(s06_sum[c]),
       .carry(s06_carry[c]),
       .divisor(s06_divisor[c / 2]),
@@ -406,8 +426,8 @@ module tess_tile #(
 
   logic [5:0][8:0] s07_sum;
   logic [5:0][8:0] s07_carry;
-  logic [5:0][7:0] s07_quotient;
-  logic [5:0][7:0] s07_quotient_less;
+  logic [5:0][5:0] s07_quotient;
+  logic [5:0][5:0] s07_quotient_less;
   logic [2:0][5:0] s07_divisor;
   logic            s07_centre;
   logic [36:0]     s07_header;
@@ -422,14 +442,14 @@ module tess_tile #(
     s07_header <= s06_header;
   end
 
-  // division steps 9 and 10
+  // division steps 7 and 8
   logic [5:0][8:0] sum_08;
   logic [5:0][8:0] carry_08;
-  logic [5:0][9:0] quotient_08;
-  logic [5:0][9:0] quotient_less_08;
+  logic [5:0][7:0] quotient_08;
+  logic [5:0][7:0] quotient_less_08;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_08
-    tess_divider #(.DIGITS(8), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(6), .STEPS(2)) u_divider (
       .sum(s07_sum[c]),
       .carry(s07_carry[c]),
       .divisor(s07_divisor[c / 2]),
@@ -444,8 +464,8 @@ module tess_tile #(
 
   logic [5:0][8:0] s08_sum;
   logic [5:0][8:0] s08_carry;
-  logic [5:0][9:0] s08_quotient;
-  logic [5:0][9:0] s08_quotient_less;
+  logic [5:0][7:0] s08_quotient;
+  logic [5:0][7:0] s08_quotient_less;
   logic [2:0][5:0] s08_divisor;
   logic            s08_centre;
   logic [36:0]     s08_header;
@@ -460,14 +480,14 @@ module tess_tile #(
     s08_header <= s07_header;
   end
 
-  // division steps 11 and 12
-  logic [5:0][8:0]  sum_09;
-  logic [5:0][8:0]  carry_09;
-  logic [5:0][11:0] quotient_09;
-  logic [5:0][11:0] quotient_less_09;
+  // division steps 9 and 10
+  logic [5:0][8:0] sum_09;
+  logic [5:0][8:0] carry_09;
+  logic [5:0][9:0] quotient_09;
+  logic [5:0][9:0] quotient_less_09;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_09
-    tess_divider #(.DIGITS(10), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(8), .STEPS(2)) u_divider (
       .sum(s08_sum[c]),
       .carry(s08_carry[c]),
       .divisor(s08_divisor[c / 2]),
@@ -480,13 +500,13 @@ module tess_tile #(
     );
   end
 
-  logic [5:0][8:0]  s09_sum;
-  logic [5:0][8:0]  s09_carry;
-  logic [5:0][11:0] s09_quotient;
-  logic [5:0][11:0] s09_quotient_less;
-  logic [2:0][5:0]  s09_divisor;
-  logic             s09_centre;
-  logic [36:0]      s09_header;
+  logic [5:0][8:0] s09_sum;
+  logic [5:0][8:0] s09_carry;
+  logic [5:0][9:0] s09_quotient;
+  logic [5:0][9:0] s09_quotient_less;
+  logic [2:0][5:0] s09_divisor;
+  logic            s09_centre;
+  logic [36:0]     s09_header;
 
   always_ff @(posedge stage_clock[9]) begin
     s09_sum <= sum_09;
@@ -498,14 +518,14 @@ module tess_tile #(
     s09_header <= s08_header;
   end
 
-  // division steps 13 and 14
+  // division steps 11 and 12
   logic [5:0][8:0]  sum_10;
   logic [5:0][8:0]  carry_10;
-  logic [5:0][13:0] quotient_10;
-  logic [5:0][13:0] quotient_less_10;
+  logic [5:0][11:0] quotient_10;
+  logic [5:0][11:0] quotient_less_10;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_10
-    tess_divider #(.DIGITS(12), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(10), .STEPS(2)) u_divider (
       .sum(s09_sum[c]),
       .carry(s09_carry[c]),
       .divisor(s09_divisor[c / 2]),
@@ -520,8 +540,8 @@ module tess_tile #(
 
   logic [5:0][8:0]  s10_sum;
   logic [5:0][8:0]  s10_carry;
-  logic [5:0][13:0] s10_quotient;
-  logic [5:0][13:0] s10_quotient_less;
+  logic [5:0][11:0] s10_quotient;
+  logic [5:0][11:0] s10_quotient_less;
   logic [2:0][5:0]  s10_divisor;
   logic             s10_centre;
   logic [36:0]      s10_header;
@@ -536,14 +556,14 @@ module tess_tile #(
     s10_header <= s09_header;
   end
 
-  // division steps 15 and 16
+  // division steps 13 and 14
   logic [5:0][8:0]  sum_11;
   logic [5:0][8:0]  carry_11;
-  logic [5:0][15:0] quotient_11;
-  logic [5:0][15:0] quotient_less_11;
+  logic [5:0][13:0] quotient_11;
+  logic [5:0][13:0] quotient_less_11;
 
   for (genvar c = 0; c < 6; c++) begin : g_divide_11
-    tess_divider #(.DIGITS(14), .STEPS(2)) u_divider (
+    tess_divider #(.DIGITS(12), .STEPS(2)) u_divider (
       .sum(s10_sum[c]),
       .carry(s10_carry[c]),
       .divisor(s10_divisor[c / 2]),
@@ -558,8 +578,8 @@ module tess_tile #(
 
   logic [5:0][8:0]  s11_sum;
   logic [5:0][8:0]  s11_carry;
-  logic [5:0][15:0] s11_quotient;
-  logic [5:0][15:0] s11_quotient_less;
+  logic [5:0][13:0] s11_quotient;
+  logic [5:0][13:0] s11_quotient_less;
   logic [2:0][5:0]  s11_divisor;
   logic             s11_centre;
   logic [36:0]      s11_header;
@@ -574,6 +594,44 @@ module tess_tile #(
     s11_header <= s10_header;
   end
 
+  // division steps 15 and 16
+  logic [5:0][8:0]  sum_12;
+  logic [5:0][8:0]  carry_12;
+  logic [5:0][15:0] quotient_12;
+  logic [5:0][15:0] quotient_less_12;
+
+  for (genvar c = 0; c < 6; c++) begin : g_divide_12
+    tess_divider #(.DIGITS(14), .STEPS(2)) u_divider (
+      .sum(s11_sum[c]),
+      .carry(s11_carry[c]),
+      .divisor(s11_divisor[c / 2]),
+      .quotient(s11_quotient[c]),
+      .quotient_less(s11_quotient_less[c]),
+      .next_sum(sum_12[c]),
+      .next_carry(carry_12[c]),
+      .next_quotient(quotient_12[c]),
+      .next_quotient_less(quotient_less_12[c])
+    );
+  end
+
+  logic [5:0][8:0]  s12_sum;
+  logic [5:0][8:0]  s12_carry;
+  logic [5:0][15:0] s12_quotient;
+  logic [5:0][15:0] s12_quotient_less;
+  logic [2:0][5:0]  s12_divisor;
+  logic             s12_centre;
+  logic [36:0]      s12_header;
+
+  always_ff @(posedge stage_clock[12]) begin
+    s12_sum <= sum_12;
+    s12_carry <= carry_12;
+    s12_quotient <= quotient_12;
+    s12_quotient_less <= quotient_less_12;
+    s12_divisor <= s11_divisor;
+    s12_centre <= s11_centre;
+    s12_header <= s11_header;
+  end
+
   // final remainder and rounding
   logic [5:0][15:0] truncated;
   logic [5:0]       exact;
@@ -582,11 +640,11 @@ module tess_tile #(
 
   for (genvar c = 0; c < 6; c++) begin : g_result
     tess_divider_correction u_correction (
-      .sum(s11_sum[c]),
-      .carry(s11_carry[c]),
-      .divisor(s11_divisor[c / 2]),
-      .quotient(s11_quotient[c]),
-      .quotient_less(s11_quotient_less[c]),
+      .sum(s12_sum[c]),
+      .carry(s12_carry[c]),
+      .divisor(s12_divisor[c / 2]),
+      .quotient(s12_quotient[c]),
+      .quotient_less(s12_quotient_less[c]),
       .truncated(truncated[c]),
       .exact(exact[c])
     );
@@ -601,32 +659,32 @@ module tess_tile #(
   // The centre point takes one third in 1.14 without a division.
   always_comb begin
     coordinate = rounded;
-    if (s11_centre) begin
+    if (s12_centre) begin
       coordinate[4] = 15'h1555;
       coordinate[5] = 15'h1555;
     end
   end
 
   // record register
-  logic [127:0] s12_record;
+  logic [127:0] s13_record;
 
-  always_ff @(posedge stage_clock[12]) begin
-    if (s11_valid & s01_reset_n) begin
-      s12_record <= {s11_header[36], 1'b1, s11_header[35:0], coordinate};
+  always_ff @(posedge stage_clock[13]) begin
+    if (s12_valid & s01_reset_n) begin
+      s13_record <= {s12_header[36], 1'b1, s12_header[35:0], coordinate};
     end
     else begin
-      s12_record <= '0;
+      s13_record <= '0;
     end
   end
 
-  assign out_record = s12_record;
+  assign out_record = s13_record;
 
   // range checks
   always_ff @(posedge clk) begin
     if (s01_valid) begin
       assert (!overflow);
     end
-    if (s11_valid) begin
+    if (s12_valid) begin
       for (int c = 0; c < 6; c++) begin
         assert (coordinate[c] <= 15'h4000);
       end
