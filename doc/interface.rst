@@ -147,7 +147,7 @@ is high while no read response is pending. A read returns the register's value
 as it was just before the edge at which the read address was taken, and
 ``rvalid`` rises after that edge. The counters and status bits are
 registered on ``clk`` before they are read. A read taken at edge *A*
-includes every event at ``clk`` edges up to *A* − 2, and none after *A* − 1.
+includes exactly the events at ``clk`` edges up to *A* − 2.
 ``WAVES`` and ``STALLS`` are taken from the queue's head pointer, so they lag
 one more edge and include the transfers up to *A* − 3.
 

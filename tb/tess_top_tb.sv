@@ -60,6 +60,10 @@ module tess_top_tb;
     int accept_edge;
     bit from_idle;
     bit shown;
+    bit issue_known;
+    int first_issue;
+    bit clear_pending;
+    int clear_write_edge;
   } patch_entry;
 
   typedef struct {
@@ -82,18 +86,18 @@ module tess_top_tb;
 
   logic s_axi_awvalid = 1'b0;
   wire s_axi_awready;
-  logic [11:0] s_axi_awaddr = '0;
+  logic [11:0] s_axi_awaddr = 12'h5a6;
   logic [2:0] s_axi_awprot = '0;
   logic s_axi_wvalid = 1'b0;
   wire s_axi_wready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0] s_axi_wstrb = '0;
+  logic [31:0] s_axi_wdata = 32'h9e37_79ba;
+  logic [3:0] s_axi_wstrb = 4'h6;
   wire s_axi_bvalid;
   logic s_axi_bready = 1'b0;
   wire [1:0] s_axi_bresp;
   logic s_axi_arvalid = 1'b0;
   wire s_axi_arready;
-  logic [11:0] s_axi_araddr = '0;
+  logic [11:0] s_axi_araddr = 12'h3b4;
   logic [2:0] s_axi_arprot = '0;
   wire s_axi_rvalid;
   logic s_axi_rready = 1'b0;
@@ -145,6 +149,7 @@ module tess_top_tb;
   int seed = 1;
   int watchdog_edges = 40000;
   int unsigned random_state = 32'h2545_f491;
+  int unsigned noise_state = 32'h6d2b_79f5;
 
   // sizing read from CONFIG, so that netlists need no package
   logic [31:0] config_value = 32'h0000_1110;
@@ -174,6 +179,13 @@ module tess_top_tb;
   longint count_base [COUNTERS];
   longint count_history [HISTORY][COUNTERS];
   bit reserved_error = 1'b0;
+  int last_reserved_edge = -1;
+  longint triangle_slack = 0;
+
+  // CLEAR edges reached: an event at the last lost edge and at the first counted one,
+  // RESERVED_ERROR after the counters
+  bit clear_lost_seen [COUNTERS + 1];
+  bit clear_kept_seen [COUNTERS + 1];
 
   // one-cycle event phases, indexed by the axi_clk phase of the edge
   bit culled_phase [2];
@@ -207,6 +219,7 @@ module tess_top_tb;
   logic [3:0] held_strobe = '0;
   int write_made_edge = -1;
   int clear_edge = -1;
+  bit clear_pending = 1'b0;
   int axi_settled = 0;
 
   initial begin
@@ -214,6 +227,10 @@ module tess_top_tb;
       counts[i] = 0;
       count_base[i] = 0;
       for (int j = 0; j < HISTORY; j++) count_history[j][i] = 0;
+    end
+    for (int i = 0; i <= COUNTERS; i++) begin
+      clear_lost_seen[i] = 1'b0;
+      clear_kept_seen[i] = 1'b0;
     end
     for (int p = 0; p < 2; p++) begin
       culled_phase[p] = 1'b0;
@@ -245,6 +262,29 @@ module tess_top_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // noise for AXI inputs whose valid is low, on its own generator so that
+  // the traffic of every run stays as it was
+  function automatic int unsigned noise_word();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  // Flip address bit 2 and the CONTROL bits and strobe in every noise word,
+  // so that a register that loads without a handshake always takes a wrong value.
+  function automatic logic [11:0] noise_address(logic [11:0] address);
+    return address ^ {noise_word()[11:3], 1'b1, noise_word()[1:0]};
+  endfunction
+
+  function automatic logic [31:0] noise_data(logic [31:0] data);
+    return {noise_word()[31:2], ~data[1:0]};
+  endfunction
+
+  function automatic logic [3:0] noise_strobe(logic [3:0] strobe);
+    return {noise_word()[3:1], ~strobe[0]};
   endfunction
 
   // failure reporting
@@ -318,6 +358,49 @@ module tess_top_tb;
       for (int j = 0; j < HISTORY; j++) count_history[j][i] = 0;
     end
     reserved_error = 1'b0;
+    triangle_slack = 0;
+  endfunction
+
+  function automatic longint wave_triangles(int factor, int wave);
+    int left;
+    left = total(factor) - tiles * wave;
+    return (left > tiles) ? tiles : ((left > 0) ? left : 0);
+  endfunction
+
+  // triangles of a patch issued after the given edge, wave i going out at first_issue + i
+  function automatic longint triangles_after(int factor, int first_issue, int write_edge);
+    longint sum;
+    sum = 0;
+    for (int w = 0; w < wave_count(factor); w++)
+      if (first_issue + w > write_edge) sum += wave_triangles(factor, w);
+    return sum;
+  endfunction
+
+  // CLEAR made at axi_clk edge write_edge, applied at the next clk edge
+  // A patch accepted at write_edge - 2 or later cannot be issued before write_edge + 1.
+  // One that reached an idle dispatcher has its issue edges fixed by its first wave on
+  // the link. Any other patch in flight leaves its unissued waves open, as a slack.
+  function automatic void apply_clear(int write_edge);
+    longint after;
+    for (int i = 0; i < COUNTERS; i++) count_base[i] = count_history[write_edge % HISTORY][i];
+    count_base[COUNTER_WAVES] = count_history[(write_edge - 1) % HISTORY][COUNTER_WAVES];
+    count_base[COUNTER_STALLS] = count_history[(write_edge - 1) % HISTORY][COUNTER_STALLS];
+    reserved_error = 1'b0;
+    triangle_slack = 0;
+    after = 0;
+    foreach (expected[i]) begin
+      expected[i].clear_pending = 1'b0;
+      if (expected[i].accept_edge >= write_edge - 2) after += total(expected[i].factor);
+      else if (expected[i].issue_known && expected[i].shown)
+        after += triangles_after(expected[i].factor, expected[i].first_issue, write_edge);
+      else if (expected[i].issue_known) begin
+        expected[i].clear_pending = 1'b1;
+        expected[i].clear_write_edge = write_edge;
+      end else
+        for (int w = expected[i].next_wave; w < expected[i].waves; w++) triangle_slack += wave_triangles(expected[i].factor, w);
+    end
+    count_base[COUNTER_TRIANGLES] -= after;
+    if (triangle_slack > 0) $display("CLEAR at edge %0d: %0d triangles of unknown issue edge", write_edge, triangle_slack);
   endfunction
 
   function automatic longint expected_counter(int index);
@@ -335,7 +418,10 @@ module tess_top_tb;
     factor = int'(word[43:37]);
     counts[COUNTER_PATCHES]++;
     patches_accepted++;
-    if (word[63:44] != 0) reserved_error = 1'b1;
+    if (word[63:44] != 0) begin
+      reserved_error = 1'b1;
+      last_reserved_edge = edge_index;
+    end
     if (!shadow_enable && edge_index > enable_fall_edge + 2)
       fail($sformatf("patch accepted %0d clk edges after ENABLE fell", edge_index - enable_fall_edge));
     if (factor == 0) begin
@@ -358,6 +444,10 @@ module tess_top_tb;
     entry.accept_edge = edge_index;
     entry.from_idle = (expected.size() == 0) && (edge_index - last_take_edge >= 4) && (ready_mode == READY_HIGH);
     entry.shown = 1'b0;
+    entry.issue_known = (expected.size() == 0) && (entry.waves <= STAGING_CREDITS);
+    entry.first_issue = -1;
+    entry.clear_pending = 1'b0;
+    entry.clear_write_edge = -1;
     expected.push_back(entry);
   endfunction
 
@@ -409,6 +499,10 @@ module tess_top_tb;
     now = edge_count;
     phase = axi_clk;
     edge_count <= edge_count + 1;
+    if (clear_pending && now == clear_edge + 1) begin
+      clear_pending = 1'b0;
+      apply_clear(clear_edge);
+    end
     if (now > watchdog_edges) begin
       $display("watchdog: run %s passed %0d clk edges", test_name, watchdog_edges);
       $display("BENCH FAIL");
@@ -434,6 +528,20 @@ module tess_top_tb;
       if (wave_valid && expected.size() > 0 && expected[0].next_wave == 0 && !expected[0].shown) begin
         expected[0].shown = 1'b1;
         last_first_wave_cycles = now - 1 - expected[0].accept_edge;
+        if (expected[0].issue_known) begin
+          expected[0].first_issue = now - 1 - tile_latency - 3;
+          if (expected[0].clear_pending) begin
+            count_base[COUNTER_TRIANGLES] -= triangles_after(expected[0].factor, expected[0].first_issue,
+                                                             expected[0].clear_write_edge);
+            if (expected[0].first_issue <= expected[0].clear_write_edge &&
+                expected[0].clear_write_edge < expected[0].first_issue + expected[0].waves)
+              clear_lost_seen[COUNTER_TRIANGLES] = 1'b1;
+            if (expected[0].first_issue <= expected[0].clear_write_edge + 1 &&
+                expected[0].clear_write_edge + 1 < expected[0].first_issue + expected[0].waves)
+              clear_kept_seen[COUNTER_TRIANGLES] = 1'b1;
+            expected[0].clear_pending = 1'b0;
+          end
+        end
         if (expected[0].from_idle) begin
           if (last_first_wave_cycles > worst_idle_first_wave) worst_idle_first_wave = last_first_wave_cycles;
           if (last_first_wave_cycles > first_wave_limit)
@@ -527,8 +635,7 @@ module tess_top_tb;
           shadow_enable = held_data[0];
           if (held_data[1]) begin
             clear_edge = now;
-            for (int i = 0; i < COUNTERS; i++) count_base[i] = counts[i];
-            reserved_error = 1'b0;
+            clear_pending = 1'b1;
           end
         end
       end
@@ -567,13 +674,13 @@ module tess_top_tb;
     data_done = 1'b0;
     aborted = 1'b0;
     completed = 1'b0;
-    s_axi_awaddr = address;
     s_axi_awprot = 3'(random_word());
-    s_axi_wdata = data;
-    s_axi_wstrb = strobe;
     s_axi_awvalid = (address_delay == 0);
     s_axi_wvalid = (data_delay == 0);
     s_axi_bready = (response_delay == 0);
+    s_axi_awaddr = s_axi_awvalid ? address : noise_address(address);
+    s_axi_wdata = s_axi_wvalid ? data : noise_data(data);
+    s_axi_wstrb = s_axi_wvalid ? strobe : noise_strobe(strobe);
     while (!completed && !aborted) begin
       @(posedge axi_clk);
       edges++;
@@ -591,6 +698,9 @@ module tess_top_tb;
       s_axi_awvalid = !aborted && !address_done && edges >= address_delay;
       s_axi_wvalid = !aborted && !data_done && edges >= data_delay;
       s_axi_bready = !aborted && !completed && edges >= response_delay;
+      s_axi_awaddr = s_axi_awvalid ? address : noise_address(address);
+      s_axi_wdata = s_axi_wvalid ? data : noise_data(data);
+      s_axi_wstrb = s_axi_wvalid ? strobe : noise_strobe(strobe);
     end
   endtask
 
@@ -605,9 +715,9 @@ module tess_top_tb;
     completed = 1'b0;
     data = '0;
     address_edge = -1;
-    s_axi_araddr = address;
     s_axi_arprot = 3'(random_word());
     s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
     s_axi_rready = (response_delay == 0);
     while (!completed && !aborted) begin
       @(posedge axi_clk);
@@ -630,6 +740,7 @@ module tess_top_tb;
       @(negedge clk);
       s_axi_arvalid = !aborted && !address_done;
       s_axi_rready = !aborted && !completed && edges >= response_delay;
+      s_axi_araddr = s_axi_arvalid ? address : noise_address(address);
     end
   endtask
 
@@ -706,7 +817,11 @@ module tess_top_tb;
     logic [31:0] data;
     for (int i = 0; i < COUNTERS; i++) begin
       read_register(addresses[i], data);
-      if (longint'(data) != expected_counter(i))
+      if (i == COUNTER_TRIANGLES && triangle_slack > 0) begin
+        if (longint'(data) < expected_counter(i) || longint'(data) > expected_counter(i) + triangle_slack)
+          fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, names[i], data, expected_counter(i),
+                         expected_counter(i) + triangle_slack));
+      end else if (longint'(data) != expected_counter(i))
         fail($sformatf("%s: %s reads %0d, expected %0d", where, names[i], data, expected_counter(i)));
     end
     $display("%s: counters patches %0d culled %0d clamped %0d triangles %0d waves %0d stalls %0d", where,
@@ -714,7 +829,8 @@ module tess_top_tb;
              expected_counter(4), expected_counter(5));
   endtask
 
-  // read a counter in mid-traffic and hold it between the bench counts a few edges apart
+  // read a counter in mid-traffic
+  // A read taken at edge A holds the events up to A - 2, and the link's up to A - 3.
   task automatic check_counter_in_flight(int index, string where, output int lag);
     logic [11:0] addresses [COUNTERS] = '{ADDRESS_PATCHES, ADDRESS_CULLED, ADDRESS_CLAMPED,
                                           ADDRESS_TRIANGLES, ADDRESS_WAVES, ADDRESS_STALLS};
@@ -727,12 +843,12 @@ module tess_top_tb;
       fail($sformatf("%s: counter read dropped", where));
       return;
     end
-    for (int d = 0; d <= 8; d++)
-      if (lag < 0 && longint'(data) == history_counter(index, address_edge - d)) lag = d;
-    if (longint'(data) > history_counter(index, address_edge) || longint'(data) < history_counter(index, address_edge - 8))
-      fail($sformatf("%s: counter %0d reads %0d at edge %0d, bench counts %0d to %0d over the 8 edges before",
-                     where, index, data, address_edge, history_counter(index, address_edge - 8),
-                     history_counter(index, address_edge)));
+    lag = (index == COUNTER_WAVES || index == COUNTER_STALLS) ? 3 : 2;
+    if (index == COUNTER_TRIANGLES) fail($sformatf("%s: TRIANGLES has no edge-exact model in flight", where));
+    else if (longint'(data) != history_counter(index, address_edge - lag))
+      fail($sformatf("%s: counter %0d reads %0d at edge %0d, expected %0d as at edge %0d (%0d one edge later, %0d one before)",
+                     where, index, data, address_edge, history_counter(index, address_edge - lag), address_edge - lag,
+                     history_counter(index, address_edge - lag + 1), history_counter(index, address_edge - lag - 1)));
   endtask
 
   task automatic check_status(logic [31:0] value, logic [31:0] mask, string where);
@@ -980,7 +1096,7 @@ module tess_top_tb;
                  (32'h1 << STATUS_BUSY) | (32'h1 << STATUS_STAGING_FULL) | (32'h1 << STATUS_STAGING_EMPTY) |
                  (32'h1 << STATUS_TABLE_FULL) | (32'h1 << STATUS_TABLE_EMPTY), "staging full");
     check_counter_in_flight(COUNTER_STALLS, "stalls while staging is full", lag);
-    $display("STALLS read lags the link by %0d clk edges", lag);
+    $display("STALLS read in flight, exact to the link %0d clk edges back", lag);
 
     for (int i = 0; i < 90; i++) offer_patch(random_range(6, 10), 0);
     step(200);
@@ -1087,6 +1203,22 @@ module tess_top_tb;
     expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL after ignored writes");
     check_counters("after ignored writes");
 
+    // data well ahead of its address and the reverse, with noise on the waiting channel
+    axi_write(ADDRESS_CONTROL, 32'h0, 4'h1, 6, 0, 0, write_completed);
+    expect_register(ADDRESS_CONTROL, 32'h0, "data six cycles before the address");
+    axi_write(ADDRESS_CONTROL, 32'h1, 4'h1, 0, 6, 0, write_completed);
+    expect_register(ADDRESS_CONTROL, 32'h1, "address six cycles before the data");
+    axi_write(ADDRESS_CONTROL, 32'h3, 4'hf, 5, 0, 0, write_completed);
+    step(6);
+    check_counters("after a CLEAR with its data first");
+    expect_register(ADDRESS_CONTROL, 32'h1, "after a CLEAR with its data first");
+    for (int i = 0; i < 6; i++) offer_patch(random_range(1, 12), 0, (i == 2) ? 2 : 0);
+    wait_drained(2000);
+    axi_write(ADDRESS_CONTROL, 32'h3, 4'h1, 0, 5, 0, write_completed);
+    step(6);
+    check_counters("after a CLEAR with its address first");
+    check_idle("after a CLEAR with its address first");
+
     // held responses keep the ready outputs low, as the monitor checks
     axi_write(ADDRESS_CONTROL, 32'h1, 4'hf, 0, 0, 6, write_completed);
     axi_read(ADDRESS_ID, 6, data, read_completed, address_edge);
@@ -1147,17 +1279,86 @@ module tess_top_tb;
     write_register(ADDRESS_CONTROL, 32'h1);
   endtask
 
+  // mark the counters with an event at the last lost edge and the first counted edge of a CLEAR
+  function automatic void note_clear_edges(int write_edge);
+    int lost;
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != COUNTER_TRIANGLES) begin
+        lost = (i == COUNTER_WAVES || i == COUNTER_STALLS) ? write_edge - 1 : write_edge;
+        if (count_history[lost % HISTORY][i] != count_history[(lost - 1) % HISTORY][i]) clear_lost_seen[i] = 1'b1;
+        if (count_history[(lost + 1) % HISTORY][i] != count_history[lost % HISTORY][i]) clear_kept_seen[i] = 1'b1;
+      end
+    if (last_reserved_edge == write_edge) clear_lost_seen[COUNTERS] = 1'b1;
+    if (last_reserved_edge == write_edge + 1) clear_kept_seen[COUNTERS] = 1'b1;
+  endfunction
+
+  // A factor-4 patch from idle, then a culled patch with a reserved field at the
+  // offset from the CLEAR's edge. The CLEAR is made 8 edges after the axi_clk edge
+  // that follows the alignment.
+  task automatic clear_patch_trial(int offset);
+    int aligned_edge;
+    align_phase(1'b1);
+    aligned_edge = edge_count;
+    offer_patch(4, offset + 4);
+    offer_patch(0, 2, 20'h00002);
+    step(6);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    step(2);
+    if (clear_edge != aligned_edge + 8) fail($sformatf("CLEAR made at edge %0d, planned for %0d", clear_edge, aligned_edge + 8));
+    note_clear_edges(clear_edge);
+    $display("CLEAR at edge %0d, culled patch at %0d", clear_edge, last_reserved_edge);
+    wait_drained(1000);
+    check_counters($sformatf("CLEAR with a patch %0d edges from it", offset));
+    check_idle("after CLEAR trial");
+  endtask
+
+  // A clamped patch at the offset from the CLEAR's edge, checked in flight and
+  // then dropped by a core reset, because its 384 waves would take too long
+  task automatic clear_clamped_trial(int offset);
+    int aligned_edge;
+    int lag;
+    align_phase(1'b1);
+    aligned_edge = edge_count;
+    offer_patch(65 + random_range(0, 62), offset + 7);
+    step(6);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    step(2);
+    if (clear_edge != aligned_edge + 8) fail($sformatf("CLEAR made at edge %0d, planned for %0d", clear_edge, aligned_edge + 8));
+    note_clear_edges(clear_edge);
+    step(4);
+    check_counter_in_flight(COUNTER_PATCHES, "PATCHES after a CLEAR", lag);
+    check_counter_in_flight(COUNTER_CLAMPED, "CLAMPED after a CLEAR", lag);
+    $display("CLEAR at edge %0d, clamped patch %0d edges from it: PATCHES %0d, CLAMPED %0d", clear_edge, offset,
+             expected_counter(COUNTER_PATCHES), expected_counter(COUNTER_CLAMPED));
+    core_reset(4);
+    wait_drained(200);
+  endtask
+
+  // A CLEAR while the link alternates a stall and a take at every edge, shifted by one edge in the second trial
+  task automatic clear_link_trial(int shift);
+    ready_mode = READY_LOW;
+    offer_patch(12, 0);
+    step(40);
+    align_phase(1'b1);
+    fork
+      begin
+        step(shift);
+        ready_mode = READY_FOLLOW;
+      end
+      write_register(ADDRESS_CONTROL, 32'h1 | 32'h2);
+    join
+    step(2);
+    note_clear_edges(clear_edge);
+    ready_mode = READY_HIGH;
+    wait_drained(1000);
+    check_counters($sformatf("CLEAR with the link shifted by %0d", shift));
+  endtask
+
   // counters against the bench, one-cycle events on both axi_clk phases
   task automatic run_counters();
     int attempts;
     int lag;
-    int candidates;
-    logic [31:0] stalls;
-    logic [31:0] waves;
-    logic [31:0] data;
-    int write_edge;
-    longint window_stalls [13];
-    longint window_waves [13];
+    int reads;
 
     // traffic, then exact counts
     ready_mode = READY_RANDOM;
@@ -1199,42 +1400,47 @@ module tess_top_tb;
     $display("single events over %0d patches, stalls %0d", attempts, expected_counter(COUNTER_STALLS));
     check_counters("single stalls and waves");
 
-    // a CLEAR while waves and stalls count every cycle
+    // exact reads with a patch accepted and a link event at every edge
+    ready_mode = READY_FOLLOW;
+    offer_patch(16, 0);
+    offer_patch(17, 0);
+    for (int i = 0; i < 40; i++) offer_patch((i % 8 == 3) ? 65 + i : 0, 0, (i % 5 == 2) ? 1 : 0);
+    reads = 0;
+    while (offers.size() > 0 || patch_valid) begin
+      check_counter_in_flight(reads % 3, "patch counters in mid-traffic", lag);
+      reads++;
+    end
+    for (int i = 0; i < 12; i++) check_counter_in_flight((i % 2 == 0) ? COUNTER_WAVES : COUNTER_STALLS, "link counters in mid-traffic", lag);
+    $display("%0d patch counter reads and 12 link counter reads exact in mid-traffic", reads);
+
+    // drop the clamped patches rather than wait for their waves
+    core_reset(4);
+    ready_mode = READY_HIGH;
+    wait_drained(1000);
+    check_counters("after reads in mid-traffic and a core reset");
+
+    // a CLEAR among patches accepted, issued and taken on either side of it
+    for (int offset = -1; offset <= 1; offset++) clear_patch_trial(offset);
+    for (int offset = 0; offset <= 1; offset++) clear_clamped_trial(offset);
+    for (int shift = 0; shift <= 1; shift++) clear_link_trial(shift);
+    for (int i = 0; i <= COUNTERS; i++) begin
+      string names [COUNTERS + 1] = '{"PATCHES", "CULLED", "CLAMPED", "TRIANGLES", "WAVES", "STALLS", "RESERVED_ERROR"};
+      if (!clear_lost_seen[i] || !clear_kept_seen[i])
+        fail($sformatf("CLEAR trials put no %s event at the %s edge", names[i], clear_lost_seen[i] ? "first counted" : "last lost"));
+    end
+
+    // a CLEAR while waves and stalls count at random
     ready_mode = READY_LOW;
-    for (int i = 0; i < 3; i++) offer_patch(20, 0);
+    offer_patch(36, 0);
     step(160);
     check_status(32'h1 << STATUS_TABLE_EMPTY, (32'h1 << STATUS_TABLE_EMPTY) | (32'h1 << STATUS_TABLE_FULL), "all issued");
     check_counter_in_flight(COUNTER_STALLS, "stalls in mid-traffic", lag);
-    $display("STALLS read lags the link by %0d clk edges", lag);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     step(30);
     write_register(ADDRESS_CONTROL, 32'h3);
-    write_edge = clear_edge;
-    step(12);
-    for (int d = 0; d < 13; d++) begin
-      window_stalls[d] = count_history[(write_edge - 4 + d) % HISTORY][COUNTER_STALLS];
-      window_waves[d] = count_history[(write_edge - 4 + d) % HISTORY][COUNTER_WAVES];
-    end
     ready_mode = READY_HIGH;
     wait_drained(2000);
-    read_register(ADDRESS_STALLS, stalls);
-    read_register(ADDRESS_WAVES, waves);
-    candidates = 0;
-    for (int d = 0; d < 13; d++)
-      if (longint'(stalls) == counts[COUNTER_STALLS] - window_stalls[d] &&
-          longint'(waves) == counts[COUNTER_WAVES] - window_waves[d]) begin
-        if (candidates == 0) $display("CLEAR made at edge %0d cleared the events up to edge %0d", write_edge, write_edge - 4 + d);
-        candidates++;
-      end
-    if (candidates == 0)
-      fail($sformatf("after a CLEAR in mid-traffic, STALLS %0d and WAVES %0d match no clear cycle near edge %0d",
-                     stalls, waves, write_edge));
-    expect_register(ADDRESS_PATCHES, 32'h0, "PATCHES after CLEAR");
-    expect_register(ADDRESS_TRIANGLES, 32'h0, "TRIANGLES after CLEAR");
-    for (int i = 0; i < COUNTERS; i++) count_base[i] = counts[i];
-    count_base[COUNTER_STALLS] = counts[COUNTER_STALLS] - stalls;
-    count_base[COUNTER_WAVES] = counts[COUNTER_WAVES] - waves;
     check_counters("after CLEAR in mid-traffic");
 
     // RESERVED_ERROR set, cleared and set again
