@@ -19,15 +19,42 @@ sdc = ["constraints/tess_tile.shift.sdc"]
 # partition budgets against the top's broadcast and staging registers
 [[timing.port]]
 name = "in_*"
-modes = ["func"]
+input_ns = [0.020, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
 input_ns = [0.020, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "out_*"
-modes = ["func"]
 output_ns = [-0.020, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# scan ports, 20% of the period in either mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.020, 0.188]
+output_ns = [0.0, 0.188]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.020, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# clock driver
+[[timing.port]]
+name = "clk"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
