@@ -3,8 +3,8 @@ include = "signoff/tess_tile.limits.toml"
 design = "designs/tess_tile.json"
 
 [files]
-synth = "build/tess_tile/results/1_synth.v"
-odb = "build/tess_tile/results/6_final.odb"
+synth = "build/tess_tile/results/asap7/tess_tile/base/1_2_yosys.v"
+odb = "build/tess_tile/db/6_final.odb"
 gds = "build/tess_tile/results/6_final.gds"
 
 # functional and scan shift modes

@@ -3,8 +3,8 @@ include = "signoff/tess_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/tess_top/results/1_synth.v"
-odb = "build/tess_top/results/6_final.odb"
+synth = "build/tess_top/results/asap7/tess_top/base/1_2_yosys.v"
+odb = "build/tess_top/db/6_final.odb"
 gds = "build/tess_top/results/6_final.gds"
 
 # functional and scan shift modes
@@ -15,6 +15,66 @@ sdc = ["constraints/tess_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tess_top.shift.sdc"]
+
+# resets and clocks
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# interfaces in scan shift, at their functional budgets
+[[timing.port]]
+name = "patch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "wave_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# scan ports, 20% of the period in either mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 # SRAM macro of the patch table and staging banks
 [[macro]]

@@ -1,0 +1,216 @@
+# Arcosolium-TESS implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SHELL := /bin/bash
+BUILD := build
+THREADS := 4
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+# Source lists come from the design files
+sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_SOURCES := $(call sources,designs/tess_tile.json)
+# The top reads the tile from its views, so its RTL stays out of the top's synthesis
+TOP_SOURCES := $(filter-out rtl/tess_tile.sv,$(call sources,design.json))
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform overwrites this list unless make is given it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+TILE := $(BUILD)/tess_tile
+TOP := $(BUILD)/tess_top
+TILE_VIEWS := $(TILE)/views/tess_tile.lef $(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile_typical.lib $(TILE)/views/tess_tile_fast.lib
+STAGE_SCRIPTS := flow/setup.tcl flow/pins.tcl flow/chains.tcl
+
+.PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top floorplan-top place-top report-top \
+	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-early ci clean-tile clean-top FORCE
+
+all: report-tile report-top
+
+# Rewrite a stage's stamp only when the content of its inputs changes
+# A checkout is laid anew every session while build/ survives, so dates of source files say nothing.
+# $(1) stamp, $(2) input files, $(3) settings that also count
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; for file in $(2); do echo "$$file"; cat "$$file"; done; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp $(notdir $(1)): inputs changed"; fi
+endef
+
+# Run one openroad stage with its log
+# $(1) level, $(2) script, $(3) input database, $(4) output database, $(5) log name, $(6) more environment
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(5)"
+	@DESIGN=$(1) SDC=constraints/$(1).func.sdc STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) REPORTS=$(BUILD)/$(1)/reports $(6) \
+		$(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(5).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/logs/$(5).log; echo "$(1): $(5) failed, see $(BUILD)/$(1)/logs/$(5).log"; exit 1; }
+endef
+
+# Tile synthesis
+TILE_RESULTS := $(TILE)/results/asap7/tess_tile/base
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_tile/config.mk WORK_HOME=$(TILE) SOURCES='$(abspath $(TILE_SOURCES))'
+
+$(TILE)/stamps/1_synth: FORCE
+	$(call stamp,$@,$(TILE_SOURCES) flow/tess_tile/config.mk flow/synth_units.tcl constraints/tess_tile.func.sdc constraints/tess_common.sdc,$(DONT_USE))
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE)/stamps/1_synth
+	rm -rf $(TILE_RESULTS) $(TILE)/logs/asap7 $(TILE)/reports/asap7 $(TILE)/objects
+	@mkdir -p $(TILE)/logs
+	@echo "tess_tile: synthesis"
+	@$(TILE_ORFS) synth > $(TILE)/logs/1_synth.log 2>&1 || { tail -20 $(TILE)/logs/1_synth.log; exit 1; }
+	@mkdir -p $(TILE)/reports
+	@tclsh flow/synth_units.tcl $(TILE)/reports/asap7/tess_tile/base/synth_stat.txt $(TILE)/reports/1_synth_units.txt
+
+synth-tile: $(TILE_RESULTS)/1_synth.odb
+
+# Tile stages
+$(TILE)/stamps/2_1_floorplan: FORCE
+	$(call stamp,$@,flow/tess_tile/floorplan.tcl $(STAGE_SCRIPTS) constraints/tess_tile.func.sdc constraints/tess_common.sdc)
+$(TILE)/db/2_1_floorplan.odb: $(TILE)/stamps/2_1_floorplan $(TILE_RESULTS)/1_synth.odb
+	$(call run_stage,tess_tile,flow/tess_tile/floorplan.tcl,$(TILE_RESULTS)/1_synth.odb,$@,2_1_floorplan)
+
+$(TILE)/stamps/2_2_scan: FORCE
+	$(call stamp,$@,flow/scan.tcl $(STAGE_SCRIPTS))
+$(TILE)/db/2_2_scan.odb: $(TILE)/stamps/2_2_scan $(TILE)/db/2_1_floorplan.odb
+	$(call run_stage,tess_tile,flow/scan.tcl,$(TILE)/db/2_1_floorplan.odb,$@,2_2_scan)
+
+$(TILE)/stamps/2_3_pdn: FORCE
+	$(call stamp,$@,flow/tess_tile/pdn.tcl $(STAGE_SCRIPTS))
+$(TILE)/db/2_3_pdn.odb: $(TILE)/stamps/2_3_pdn $(TILE)/db/2_2_scan.odb
+	$(call run_stage,tess_tile,flow/tess_tile/pdn.tcl,$(TILE)/db/2_2_scan.odb,$@,2_3_pdn)
+
+$(TILE)/stamps/2_4_tapcell: FORCE
+	$(call stamp,$@,flow/tapcell.tcl $(STAGE_SCRIPTS))
+$(TILE)/db/2_4_tapcell.odb: $(TILE)/stamps/2_4_tapcell $(TILE)/db/2_3_pdn.odb
+	$(call run_stage,tess_tile,flow/tapcell.tcl,$(TILE)/db/2_3_pdn.odb,$@,2_4_tapcell)
+
+$(TILE)/stamps/3_place: FORCE
+	$(call stamp,$@,flow/place.tcl $(STAGE_SCRIPTS))
+$(TILE)/db/3_place.odb: $(TILE)/stamps/3_place $(TILE)/db/2_4_tapcell.odb
+	$(call run_stage,tess_tile,flow/place.tcl,$(TILE)/db/2_4_tapcell.odb,$@,3_place)
+
+$(TILE)/stamps/3_report: FORCE
+	$(call stamp,$@,flow/report.tcl $(STAGE_SCRIPTS))
+$(TILE)/reports/3_summary.txt: $(TILE)/stamps/3_report $(TILE)/db/3_place.odb
+	$(call run_stage,tess_tile,flow/report.tcl,$(TILE)/db/3_place.odb,,3_report)
+
+floorplan-tile: $(TILE)/db/2_4_tapcell.odb
+place-tile: $(TILE)/db/3_place.odb
+report-tile: $(TILE)/reports/3_summary.txt
+	@cat $<
+
+# Tile views, one corner a session
+$(TILE)/stamps/views: FORCE
+	$(call stamp,$@,flow/views.tcl $(STAGE_SCRIPTS))
+$(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile.lef &: $(TILE)/stamps/views $(TILE)/db/3_place.odb
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_slow,VIEW_CORNER=SS VIEWS=$(TILE)/views)
+$(TILE)/views/tess_tile_fast.lib: $(TILE)/stamps/views $(TILE)/db/3_place.odb
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_fast,VIEW_CORNER=FF VIEWS=$(TILE)/views)
+$(TILE)/views/tess_tile_typical.lib: $(TILE)/stamps/views $(TILE)/db/3_place.odb
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_typical,VIEW_CORNER=TT VIEWS=$(TILE)/views)
+
+views-tile: $(TILE_VIEWS)
+
+# Top synthesis, with the tile and the SRAM as macros
+TOP_RESULTS := $(TOP)/results/asap7/tess_top/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) SOURCES='$(abspath $(TOP_SOURCES))' \
+	TILE_VIEWS='$(abspath $(TILE)/views)'
+
+$(TOP)/stamps/1_synth: FORCE
+	$(call stamp,$@,$(TOP_SOURCES) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth $(TILE_VIEWS)
+	rm -rf $(TOP_RESULTS) $(TOP)/logs/asap7 $(TOP)/reports/asap7 $(TOP)/objects
+	@mkdir -p $(TOP)/logs
+	@echo "tess_top: synthesis"
+	@$(TOP_ORFS) synth > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+	@mkdir -p $(TOP)/reports
+	@tclsh flow/synth_units.tcl $(TOP)/reports/asap7/tess_top/base/synth_stat.txt $(TOP)/reports/1_synth_units.txt
+
+synth-top: $(TOP_RESULTS)/1_synth.odb
+
+# Top stages
+TOP_LIBERTY = BLOCK_LIBERTY_SS=$(TILE)/views/tess_tile_slow.lib BLOCK_LIBERTY_FF=$(TILE)/views/tess_tile_fast.lib
+
+$(TOP)/stamps/2_1_floorplan: FORCE
+	$(call stamp,$@,flow/tess_top/floorplan.tcl $(STAGE_SCRIPTS) constraints/tess_top.func.sdc constraints/tess_common.sdc)
+$(TOP)/db/2_1_floorplan.odb: $(TOP)/stamps/2_1_floorplan $(TOP_RESULTS)/1_synth.odb
+	$(call run_stage,tess_top,flow/tess_top/floorplan.tcl,$(TOP_RESULTS)/1_synth.odb,$@,2_1_floorplan,$(TOP_LIBERTY))
+
+$(TOP)/stamps/2_2_scan: FORCE
+	$(call stamp,$@,flow/scan.tcl $(STAGE_SCRIPTS))
+$(TOP)/db/2_2_scan.odb: $(TOP)/stamps/2_2_scan $(TOP)/db/2_1_floorplan.odb
+	$(call run_stage,tess_top,flow/scan.tcl,$(TOP)/db/2_1_floorplan.odb,$@,2_2_scan,$(TOP_LIBERTY))
+
+$(TOP)/stamps/2_3_pdn: FORCE
+	$(call stamp,$@,flow/tess_top/pdn.tcl $(STAGE_SCRIPTS))
+$(TOP)/db/2_3_pdn.odb: $(TOP)/stamps/2_3_pdn $(TOP)/db/2_2_scan.odb
+	$(call run_stage,tess_top,flow/tess_top/pdn.tcl,$(TOP)/db/2_2_scan.odb,$@,2_3_pdn,$(TOP_LIBERTY))
+
+$(TOP)/stamps/2_4_tapcell: FORCE
+	$(call stamp,$@,flow/tapcell.tcl $(STAGE_SCRIPTS))
+$(TOP)/db/2_4_tapcell.odb: $(TOP)/stamps/2_4_tapcell $(TOP)/db/2_3_pdn.odb
+	$(call run_stage,tess_top,flow/tapcell.tcl,$(TOP)/db/2_3_pdn.odb,$@,2_4_tapcell,$(TOP_LIBERTY))
+
+$(TOP)/stamps/3_place: FORCE
+	$(call stamp,$@,flow/place.tcl $(STAGE_SCRIPTS))
+$(TOP)/db/3_place.odb: $(TOP)/stamps/3_place $(TOP)/db/2_4_tapcell.odb
+	$(call run_stage,tess_top,flow/place.tcl,$(TOP)/db/2_4_tapcell.odb,$@,3_place,$(TOP_LIBERTY))
+
+$(TOP)/stamps/3_report: FORCE
+	$(call stamp,$@,flow/report.tcl $(STAGE_SCRIPTS))
+$(TOP)/reports/3_summary.txt: $(TOP)/stamps/3_report $(TOP)/db/3_place.odb
+	$(call run_stage,tess_top,flow/report.tcl,$(TOP)/db/3_place.odb,,3_report,$(TOP_LIBERTY))
+
+floorplan-top: $(TOP)/db/2_4_tapcell.odb
+place-top: $(TOP)/db/3_place.odb
+report-top: $(TOP)/reports/3_summary.txt
+	@cat $<
+
+# Layout pictures
+$(BUILD)/%/reports/3_place.png: $(BUILD)/%/db/3_place.odb flow/image.tcl flow/image.py
+	$(call run_stage,$*,flow/image.tcl,$<,,image_def,IMAGE_DEF=$(BUILD)/$*/reports/3_place.def)
+	@$(PYTHON_EXE) flow/image.py $(PLATFORM_DIR) $(BUILD)/$*/reports/3_place.def $@ $(abspath $(wildcard $(TILE)/views/tess_tile.lef))
+	@rm -f $(BUILD)/$*/reports/3_place.def
+	@echo "wrote $@"
+
+image-tile: $(TILE)/reports/3_place.png
+image-top: $(TOP)/reports/3_place.png
+
+# Placement checks
+check-tile: $(TILE)/db/3_place.odb
+	@DESIGN=tess_tile STAGE_INPUT=$< $(OPENROAD) scripts/check_place.tcl
+	@DESIGN=tess_tile SDC=constraints/tess_tile.func.sdc STAGE_INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-top: $(TOP)/db/3_place.odb
+	@DESIGN=tess_top STAGE_INPUT=$< $(TOP_LIBERTY) $(OPENROAD) scripts/check_place.tcl
+	@DESIGN=tess_top SDC=constraints/tess_top.func.sdc STAGE_INPUT=$< $(TOP_LIBERTY) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-place-tile: check-tile
+
+# Continuous integration: function checks, the model, the tile through placement and the early constraint checks
+CI := $(BUILD)/ci
+SIGNOFF_JOBS := 8
+
+ci-model:
+	python3 model/tess_model.py --check
+
+ci-function:
+	signoff run signoff/tess_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/tile_function
+	signoff run signoff/tess_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_function
+
+ci-early: check-tile $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/tess_tile.toml --early $(TILE)/db/3_place.odb --out $(CI)/tile_early
+	signoff run signoff/tess_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/top_early
+
+ci: ci-model ci-function ci-place-tile ci-early
+
+clean-tile:
+	rm -rf $(TILE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

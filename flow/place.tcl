@@ -1,0 +1,99 @@
+# Placement
+
+source flow/setup.tcl
+source flow/chains.tcl
+load_stage $::env(STAGE_INPUT) SS signoff
+set block [ord::get_db_block]
+
+# Place globally, driven by timing
+# The target density sits ten points above the utilization so that the placer spreads cells evenly. The placer's
+# own buffering is dropped, because the chains are restitched next and repair_design buffers afterwards. scan_en
+# stays under case analysis here, because the placer's virtual repair of its 8,000-pin net at the top crashed
+# OpenROAD (signal 11).
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+    } elseif {![$master isFiller]} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set utilization [expr {$used / $core_area}]
+set density [expr {min(0.92, $utilization + 0.10)}]
+puts [format "utilization before placement %.1f%%, target density %.2f" [expr {100 * $utilization}] $density]
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+    -density $density -pad_left 1 -pad_right 1
+
+# Restitch each clock's chains by location
+# A tile's chains run as columns from its north scan inputs to its south scan outputs. The top's run as bands from
+# its west scan inputs to its east scan outputs.
+set axis [expr {$design eq "tess_top" ? "y" : "x"}]
+dict for {clock ports} [chains_of_design $design] {
+    set pool {}
+    set heads {}
+    foreach index $ports {
+        set flops [chain_members $index]
+        lappend heads [[[lindex $flops 0] findITerm SI] getNet]
+        lappend pool {*}$flops
+    }
+    set ordered [order_by_location $pool [llength $ports] $axis]
+    foreach index $ports head $heads flops $ordered {
+        stitch_chain $index $head $flops
+        puts "chain $index ($clock): [llength $flops] flops restitched by location"
+    }
+}
+
+# Give every tie load its own tie cell
+repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# Buffer ports and repair slew, capacitance and fanout, with scan_en free so that its tree is built
+free_scan_enable
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+
+# Trade SLVT cells for LVT where their slack allows
+# Synthesis maps for speed with every flavour and leaves more SLVT than the 32% that leakage allows. The flavours
+# share footprints, so a swap needs no legalization. Each pass swaps cells whose slack exceeds its margin and then
+# lets timing update before the next, smaller margin.
+set slvt_cells [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL" *]
+puts "SLVT cells before the swap: [llength $slvt_cells]"
+foreach margin {150 100 60} {
+    set swapped 0
+    foreach cell [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL" *] {
+        set pins [get_pins -quiet -of_objects $cell -filter "direction==output"]
+        set slack INF
+        foreach pin $pins {
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} { set slack $pin_slack }
+        }
+        if {$slack eq "INF" || $slack < $margin} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+        if {$master ne "NULL" && [$inst swapMaster $master]} { incr swapped }
+    }
+    puts "swapped $swapped SLVT cells with more than $margin ps of slack for LVT"
+}
+
+# Repair what the swap and the placement left
+# Timing repair clones gates on the scan enable's tree and the swap slows it, so slew is repaired last.
+repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_design
+set slvt_after [llength [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL" *]]
+puts "SLVT cells after repair: $slvt_after"
+
+# Legalize
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Connect the supplies of every cell that placement added
+global_connect
+
+save_stage $::env(STAGE_OUTPUT)

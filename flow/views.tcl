@@ -1,0 +1,23 @@
+# Tile abstract and timing views
+
+source flow/setup.tcl
+
+# Write the timing model without the driving cell, which write_timing_model would count into every arc
+set ::tess_timing_model 1
+set corner $::env(VIEW_CORNER)
+load_stage $::env(STAGE_INPUT) $corner
+estimate_parasitics -placement
+set views $::env(VIEWS)
+file mkdir $views
+
+# Write one corner's Liberty
+set name [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
+puts "wrote $views/${design}_$name.lib"
+
+# Write the abstract once, from the slow session
+# Every layer that the tile uses is blocked whole, so the top routes over it on M7 alone.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    puts "wrote $views/$design.lef"
+}
