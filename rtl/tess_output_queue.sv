@@ -23,14 +23,15 @@ module tess_output_queue
   localparam int WAVE_BITS = LANES * RECORD_BITS;
 
   logic [2:0]           entry_valid;
-  logic [1:0]           head;
+  (* fsm_encoding = "none" *)
+  logic [2:0]           head;
   logic [1:0]           tail;
   logic [WAVE_BITS-1:0] entry_0;
   logic [WAVE_BITS-1:0] entry_1;
   logic [WAVE_BITS-1:0] entry_2;
   logic [2:0]           entry_clock;
   logic [WAVE_BITS-1:0] load_data;
-  logic [1:0]           previous_head;
+  logic [2:0]           previous_head;
   logic                 previous_valid;
   logic                 transfer;
 
@@ -79,22 +80,22 @@ module tess_output_queue
   end
 
   // head side: wave_ready reaches only the head pointer and the entry valid bits
-  assign head_valid = entry_valid[head];
+  // The head pointer is one-hot so that each bit drives the output multiplexer's select directly, and the flow can
+  // clone it per column of the link.
+  assign head_valid = |(entry_valid & head);
 
   always_comb begin
-    case (head)
-      2'd1: head_data = entry_1;
-      2'd2: head_data = entry_2;
-      default: head_data = entry_0;
-    endcase
+    for (int bit_index = 0; bit_index < WAVE_BITS; bit_index++) begin
+      head_data[bit_index] = (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
+    end
   end
   assign transfer = head_valid & wave_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head <= '0;
+      head <= 3'b001;
     end else if (transfer) begin
-      head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+      head <= {head[1:0], head[2]};
     end
   end
 
@@ -103,7 +104,7 @@ module tess_output_queue
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        entry_valid[i] <= (entry_valid[i] & ~(transfer & (head == 2'(i)))) | (load & (tail == 2'(i)));
+        entry_valid[i] <= (entry_valid[i] & ~(transfer & head[i])) | (load & (tail == 2'(i)));
       end
     end
   end
@@ -113,7 +114,7 @@ module tess_output_queue
   // find taken and stalled cycles from the head pointer one cycle later
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      previous_head <= '0;
+      previous_head <= 3'b001;
       previous_valid <= 1'b0;
       wave_taken <= 1'b0;
       wave_stalled <= 1'b0;
