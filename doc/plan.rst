@@ -391,6 +391,73 @@ the outputs tied low until the chains are stitched. Chains never mix the two
 clocks: chains 0 to 5 of the top are on ``clk`` and chains 6 and 7 on
 ``axi_clk``. The tile has four chains on ``clk``.
 
+Floorplan
+---------
+
+Data flows from north to south: patches and the AXI slave enter on the north
+edge, the table word is broadcast to both rows of tiles, and the records drop
+into the staging row on the south edge, under the wave pins of their lanes.
+
+Tile
+~~~~
+
+The tile's core is sized from its synthesized cell area at 58% starting
+utilization and an aspect of 1:2.5 (width to height), rounded to whole sites
+and to pairs of rows. A margin of four rows surrounds the core. The table word,
+``in_valid``, ``in_triangle`` and the reset enter on the north edge, the
+record and ``out_valid`` leave on the south edge, and the clock enters at
+mid-height on the west edge. The scan inputs are spread along the north edge
+and the scan outputs along the south edge, so each chain runs as a column.
+
+=========================================  ===========================================
+figure                                     value (run 03)
+=========================================  ===========================================
+synthesized cell area                      2,770.8 um2
+core at 58%                                43.740 x 109.620 um (1:2.506)
+die                                        45.900 x 111.780 um
+placed cell utilization                    64.3%, after scan flops and repair
+=========================================  ===========================================
+
+Top
+~~~
+
+The staging row sets the die width: 16 macros of 33.25 um with a pin channel
+of 10 um at each macro's west (pin) edge give 692 um, wider than the tile array
+(8 tiles and 7 channels of 12 um) with its two side strips of 55 um for the clock
+trunk. The bands above and below the array then grow until the die is 1.6:1.
+
+=====================  ======================================================================
+region                 contents
+=====================  ======================================================================
+north band             clock, reset, patch and AXI pins at the centre of the north edge, the
+                       two table SRAMs flush with the edge, pins facing each other, the setup,
+                       dispatcher, broadcast registers and the AXI slave
+tile array             2 rows of 8 tiles in R0, tile *j* at column *j*/2 and row *j* mod 2
+                       (north row first), 12 um channels, side strips for the clock trunk
+queue rows             the output queue's entries and head multiplexer, between the staging row
+                       and the south edge
+staging row            ``u_stage_a_c`` and ``u_stage_b_c`` in slots 2\ *c* and 2\ *c* + 1,
+                       each with its pin channel on its west side under a soft blockage
+south edge             ``wave_data`` in lane order under the staging slots, ``wave_valid`` and
+                       ``wave_ready`` at the centre
+east and west edges    scan outputs and scan inputs
+=====================  ======================================================================
+
+Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
+M5 tracks meet, so the macros' pins land on the top's tracks. The die of the
+first top placement is 692.064 x 432.000 um (1.602:1).
+
+Power grid
+----------
+
+The tile has M1 and M2 rails, M5 straps and M6 straps at a 5.4 um pitch. The
+M6 straps are its supply pins. The top adds M7 straps at a 10.8 um pitch that
+cross the tiles' M6 pins, and an M8/M9 mesh at a 21.6 um pitch, with its supply
+pins on M9. The SRAMs' M4 supply pins are joined by M5 straps in a macro grid.
+The static drop of 3% is shared as 1.0% inside the tile and 2.0% from the top's
+pins to the tile pins and the top's cells, with 2 mW for each SRAM. Drop
+figures wait for the routed layout.
+
 Timing budgets
 --------------
 

@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner, hold at the slow corner with ideal clocks, all at placement. Overflow
+and DRC wait for routing.
+
+====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
+run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
+====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
+01    both       synthesis       —           —              —         —          —    2,770.8 tile    ``01-sizing.rst``
+02    tile       placement       +1.1        0              +31.6     —          —    3,013.1 cells   ``02-tile-l12-place.rst``
+03    tile       placement       +150.4      0              +32.1     —          —    3,083.5 cells   ``03-tile-l13-place.rst``
+04    top        placement       −650.8      −1,393,703     +11.0     —          —    7,270.0 cells   ``04-top-first-place.rst``
+05    top        placement       −344.8      −445,803       +11.1     —          —    6,706.6 cells   ``05-top-clone-place.rst``
+====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
