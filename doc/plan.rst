@@ -295,8 +295,9 @@ s02    32 compares, one-hot select of the ring, select of *S*\ (*r*) in pairs,
 s03    ring number *r*, rest of the select of *S*\ (*r*), offset less *m* and
        less 2\ *m*, *k* and *k* − 2
 s04    side and strip position, *k* and *k* − 2 normalized, gaps, the three
-       vertices with their shift and divisor, output index
-s05    six numerators and their shift, division step 2
+       vertices and whether each is on the inner ring
+s05    each vertex's shift and divisor, six numerators and their shift,
+       division step 2, output index
 s06    to s12: division steps 3 to 16, two a stage
 s13    remainder sign and exactness, *Q* or *Q* − 1, rounding to 1.14, centre
        point, record register

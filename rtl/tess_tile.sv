@@ -283,34 +283,45 @@ module tess_tile #(
     .centre(centre)
   );
 
-  // pick each vertex's shift and divisor
-  logic [2:0][2:0] shift;
-  logic [2:0][5:0] divisor;
-
-  for (genvar v = 0; v < 3; v++) begin : g_divisor
-    assign shift[v] = inner[v] ? inner_shift : outer_shift;
-    assign divisor[v] = inner[v] ? inner_divisor : outer_divisor;
-  end
-
-  // The header holds the record fields above the coordinates, without the lane valid bit.
+  // Each vertex's choice of the outer or inner divisor and the index add are left to the next stage, which is shorter.
+  // The header holds the record fields above the index, without the lane valid bit.
   logic [2:0][1:0] s04_vertex_side;
   logic [2:0][6:0] s04_vertex_position;
   logic [2:0][6:0] s04_vertex_gap;
   logic [2:0][6:0] s04_vertex_segments;
-  logic [2:0][2:0] s04_shift;
-  logic [2:0][5:0] s04_divisor;
+  logic [2:0]      s04_inner;
+  logic [2:0]      s04_outer_shift;
+  logic [5:0]      s04_outer_divisor;
+  logic [2:0]      s04_inner_shift;
+  logic [5:0]      s04_inner_divisor;
   logic            s04_centre;
-  logic [36:0]     s04_header;
+  logic [15:0]     s04_header;
+  logic [12:0]     s04_triangle;
+  logic [20:0]     s04_base;
 
   always_ff @(posedge stage_clock[4]) begin
     s04_vertex_side <= vertex_side;
     s04_vertex_position <= vertex_position;
     s04_vertex_gap <= vertex_gap;
     s04_vertex_segments <= vertex_segments;
-    s04_shift <= shift;
-    s04_divisor <= divisor;
+    s04_inner <= inner;
+    s04_outer_shift <= outer_shift;
+    s04_outer_divisor <= outer_divisor;
+    s04_inner_shift <= inner_shift;
+    s04_inner_divisor <= inner_divisor;
     s04_centre <= centre;
-    s04_header <= {s03_last, inner, s03_ring, s03_factor, s03_base + 21'(s03_triangle)};
+    s04_header <= {s03_last, inner, s03_ring, s03_factor};
+    s04_triangle <= s03_triangle;
+    s04_base <= s03_base;
+  end
+
+  // pick each vertex's shift and divisor
+  logic [2:0][2:0] shift;
+  logic [2:0][5:0] divisor;
+
+  for (genvar v = 0; v < 3; v++) begin : g_divisor
+    assign shift[v] = s04_inner[v] ? s04_inner_shift : s04_outer_shift;
+    assign divisor[v] = s04_inner[v] ? s04_inner_divisor : s04_outer_divisor;
   end
 
   // numerators
@@ -322,7 +333,7 @@ module tess_tile #(
       .position(s04_vertex_position[v]),
       .gap(s04_vertex_gap[v]),
       .segments(s04_vertex_segments[v]),
-      .shift(s04_shift[v]),
+      .shift(shift[v]),
       .complement_u(complement[2 * v]),
       .complement_v(complement[2 * v + 1])
     );
@@ -338,7 +349,7 @@ module tess_tile #(
     tess_divider #(.DIGITS(1), .STEPS(1)) u_divider (
       .sum({2'b11, ~complement[c]}),
       .carry(9'd1),
-      .divisor(s04_divisor[c / 2]),
+      .divisor(divisor[c / 2]),
       .quotient(1'b1),
       .quotient_less(1'b0),
       .next_sum(sum_05[c]),
@@ -361,9 +372,9 @@ module tess_tile #(
     s05_carry <= carry_05;
     s05_quotient <= quotient_05;
     s05_quotient_less <= quotient_less_05;
-    s05_divisor <= s04_divisor;
+    s05_divisor <= divisor;
     s05_centre <= s04_centre;
-    s05_header <= s04_header;
+    s05_header <= {s04_header, s04_base + 21'(s04_triangle)};
   end
 
   // division steps 3 and 4
