@@ -87,7 +87,7 @@ $(TILE)/db/2_4_tapcell.odb: $(TILE)/stamps/2_4_tapcell $(TILE)/db/2_3_pdn.odb
 	$(call run_stage,tess_tile,flow/tapcell.tcl,$(TILE)/db/2_3_pdn.odb,$@,2_4_tapcell)
 
 $(TILE)/stamps/3_place: FORCE
-	$(call stamp,$@,flow/place.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,flow/place.tcl flow/clone.tcl $(STAGE_SCRIPTS))
 $(TILE)/db/3_place.odb: $(TILE)/stamps/3_place $(TILE)/db/2_4_tapcell.odb
 	$(call run_stage,tess_tile,flow/place.tcl,$(TILE)/db/2_4_tapcell.odb,$@,3_place)
 
@@ -155,7 +155,7 @@ $(TOP)/db/2_4_tapcell.odb: $(TOP)/stamps/2_4_tapcell $(TOP)/db/2_3_pdn.odb
 	$(call run_stage,tess_top,flow/tapcell.tcl,$(TOP)/db/2_3_pdn.odb,$@,2_4_tapcell,$(TOP_LIBERTY))
 
 $(TOP)/stamps/3_place: FORCE
-	$(call stamp,$@,flow/place.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,flow/place.tcl flow/clone.tcl $(STAGE_SCRIPTS))
 $(TOP)/db/3_place.odb: $(TOP)/stamps/3_place $(TOP)/db/2_4_tapcell.odb
 	$(call run_stage,tess_top,flow/place.tcl,$(TOP)/db/2_4_tapcell.odb,$@,3_place,$(TOP_LIBERTY))
 

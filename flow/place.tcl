@@ -28,6 +28,17 @@ puts [format "utilization before placement %.1f%%, target density %.2f" [expr {1
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
     -density $density -pad_left 1 -pad_right 1
 
+# Pull the output queue under the wave pins, then clone its head pointer by column of the link
+# The queue's entries share clock-gate, bank-select and head-select nets of 2,048 sinks, which draw the whole queue
+# to the middle of the die in global placement, and the placer's regions diverge (GPL-0305). Each bit's private
+# cone is moved under its pin instead. A head-pointer copy for each 7.2 um column then drives about 21 multiplexer
+# bits, under the 24 sinks that a register may drive; the copies join the scan chains at the restitch below.
+if {$design eq "tess_top"} {
+    source flow/clone.tcl
+    pull_cones_to_ports {^wave_data\\?\[} 4 3
+    clone_by_column {^u_output_queue/head\\\[} 96
+}
+
 # Restitch each clock's chains by location
 # A tile's chains run as columns from its north scan inputs to its south scan outputs. The top's run as bands from
 # its west scan inputs to its east scan outputs.
@@ -88,7 +99,6 @@ set slvt_after [llength [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL" *]]
 puts "SLVT cells after repair: $slvt_after"
 
 # Legalize
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement

@@ -13,4 +13,7 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 03    tile       placement       +150.4      0              +32.1     —          —    3,083.5 cells   ``03-tile-l13-place.rst``
 04    top        placement       −650.8      −1,393,703     +11.0     —          —    7,270.0 cells   ``04-top-first-place.rst``
 05    top        placement       −344.8      −445,803       +11.1     —          —    6,706.6 cells   ``05-top-clone-place.rst``
+06    tile       placement       +202.7      0              +31.4     —          —    3,079.3 cells   ``06-tile-balanced-place.rst``
+07    top        placement       −326.5      −453,982       +11.1     —          —    6,634.4 cells   ``07-top-pull-place.rst``
+08    top        placement       −280.5      −424,675       +11.1     —          —    6,684.7 cells   ``08-top-columns-place.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

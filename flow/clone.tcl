@@ -1,0 +1,143 @@
+# Register cloning by column
+
+# Return the sinks that a net reaches through buffers, and the buffers on the way
+proc sinks_through_buffers {net} {
+    set leaves {}
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend leaves $iterm
+            }
+        }
+    }
+    return [list $leaves $buffers]
+}
+
+# Place an instance at the centre of the instances of some pins
+proc place_at_centre {inst iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+}
+
+# Copy a flop's chain position, so that the restitch takes the clone into the chain beside it
+proc copy_scan_position {from to} {
+    foreach name {scan_chain scan_position} {
+        set property [odb::dbIntProperty_find $from $name]
+        if {$property ne "NULL"} { odb::dbIntProperty_create $to $name [$property getValue] }
+    }
+}
+
+# Clone each flop whose name matches the expression into one copy for each column of the die that its sinks occupy
+# The buffers that synthesis and placement put on the flop's net are removed, and the original and each copy are
+# placed at the centre of their sinks, so that every copy drives a short local net.
+proc clone_by_column {pattern columns} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set left [$die xMin]
+    set width [expr {double([$die dx])}]
+    set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $pattern]
+    foreach name $flops {
+        set flop [$block findInst $name]
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        lassign [sinks_through_buffers $net] leaves buffers
+
+        # Group the sinks by column, scan inputs staying with the original
+        set groups [dict create]
+        foreach iterm $leaves {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                dict lappend groups keep $iterm
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set column [expr {min($columns - 1, int(($x - $left) * $columns / $width))}]
+            dict lappend groups $column $iterm
+        }
+
+        # Detach the sinks and remove the old buffer tree
+        foreach iterm $leaves { $iterm disconnect }
+        foreach buffer $buffers {
+            set buffered [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$buffered ne "NULL" && [llength [$buffered getITerms]] == 0 && [llength [$buffered getBTerms]] == 0} {
+                odb::dbNet_destroy $buffered
+            }
+        }
+
+        # Give the first group to the original and a new copy to every other
+        set base [string map {\\ {} [ _ ] {}} [regsub {\$.*} $name {}]]
+        set first 1
+        foreach column [lsort [dict keys $groups]] {
+            set members [dict get $groups $column]
+            if {$column eq "keep"} {
+                foreach iterm $members { $iterm connect $net }
+                continue
+            }
+            if {$first} {
+                foreach iterm $members { $iterm connect $net }
+                place_at_centre $flop $members
+                set first 0
+                continue
+            }
+            set clone [odb::dbInst_create $block [$flop getMaster] "${base}_clone_$column"]
+            foreach pin {CLK D SE SI} {
+                set source [[$flop findITerm $pin] getNet]
+                if {$source ne "NULL"} { [$clone findITerm $pin] connect $source }
+            }
+            set clone_net [odb::dbNet_create $block "[$net getName]_clone_$column"]
+            [$clone findITerm QN] connect $clone_net
+            foreach iterm $members { $iterm connect $clone_net }
+            place_at_centre $clone $members
+            copy_scan_position $flop $clone
+        }
+        puts "cloned $name into [expr {[dict size $groups] - [dict exists $groups keep]}] copies by column"
+    }
+}
+
+# Move each matching output port's private fan-in cone next to its pin
+# A cell is private when its output reaches at most the given number of sinks. The walk stops at flops, blocks and
+# shared cells, and goes at most depth cells back. Detailed placement legalizes the moved cells later.
+proc pull_cones_to_ports {pattern depth fanout} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp $pattern [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - 2000, [$box xMin]))}]
+        set y [expr {[$box yMin] <= [$core yMin] ? [$core yMin] + 2 * $row : [$core yMax] - 4 * $row}]
+        set frontier [list [$bterm getNet]]
+        for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+            set next {}
+            foreach net $frontier {
+                set driver [net_driver $net]
+                if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+                if {[llength [$net getITerms]] > $fanout + 1} continue
+                $driver setLocation $x [expr {$y + $level * $row}]
+                incr moved
+                if {[[$driver getMaster] isSequential]} continue
+                foreach iterm [$driver getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+                }
+            }
+            set frontier $next
+        }
+    }
+    puts "moved $moved cells under their ports"
+}
