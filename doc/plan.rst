@@ -445,8 +445,9 @@ east and west edges    scan outputs and scan inputs
 =====================  ======================================================================
 
 Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
-M5 tracks meet, so the macros' pins land on the top's tracks. The die of the
-first top placement is 692.064 x 432.000 um (1.602:1).
+M5 tracks meet, so the macros' pins land on the top's tracks. The first top
+placement has a core of 692.064 x 432.000 um (1.602:1) inside a die of
+696.384 x 436.320 um.
 
 Power grid
 ----------
