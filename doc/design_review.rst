@@ -96,9 +96,10 @@ flow are recorded in ``runs/``.
      - The three-entry queue of R3.
      - ``tess_top_tb`` run ``test=backpressure`` prints waves taken against
        ready cycles: 88.4% with ``wave_ready`` low one cycle in eight, 97.5%
-       with it random. Still open: once staging has filled, a read that
-       follows a stall meets the fixed-phase writes of R12 once more, so a
-       stall can cost a second cycle. Listed in ``signoff/pending``.
+       with it random. Still open. The likely cause, reasoned but not yet
+       traced, is that once staging has filled a read that follows a stall
+       meets the fixed-phase writes of R12 once more, so a stall can cost a
+       second cycle. Listed in ``signoff/pending``.
    * - R10
      - The table bypass could overwrite a patch in flight, or reorder two
        patches while the last FIFO word is read.
