@@ -1,24 +1,26 @@
 # Register cloning by column
 
-# Return the sinks that a net reaches through buffers, and the buffers on the way
+# Return the sinks that a net reaches through buffers and inverters, each with the parity of the inverters on its way,
+# and the buffers and inverters passed
 proc sinks_through_buffers {net} {
     set leaves {}
-    set buffers {}
-    set pending [list $net]
+    set passed {}
+    set pending [list $net 0]
     while {[llength $pending]} {
-        set pending [lassign $pending current]
+        set pending [lassign $pending current parity]
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend pending [[$inst findITerm Y] getNet]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend passed $inst
+                lappend pending [[$inst findITerm Y] getNet] [expr {$parity ^ [string match INV* $master]}]
             } else {
-                lappend leaves $iterm
+                lappend leaves [list $iterm $parity]
             }
         }
     }
-    return [list $leaves $buffers]
+    return [list $leaves $passed]
 }
 
 # Place an instance at the centre of the instances of some pins
@@ -43,69 +45,74 @@ proc copy_scan_position {from to} {
 }
 
 # Clone each flop whose name matches the expression into one copy for each column of the die that its sinks occupy
-# The buffers that synthesis and placement put on the flop's net are removed, and the original and each copy are
-# placed at the centre of their sinks, so that every copy drives a short local net.
+# The buffers and inverters that synthesis and placement put on the flop's net are removed. Sinks that took the
+# inverted value get it from an inverter beside their copy. The original keeps only its scan successor, and every copy
+# is placed at the centre of its sinks, so that each drives a short local net.
 proc clone_by_column {pattern columns} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set left [$die xMin]
     set width [expr {double([$die dx])}]
+    set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
     set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $pattern]
     foreach name $flops {
         set flop [$block findInst $name]
-        set output [$flop findITerm QN]
-        set net [$output getNet]
-        lassign [sinks_through_buffers $net] leaves buffers
+        set net [[$flop findITerm QN] getNet]
+        lassign [sinks_through_buffers $net] leaves passed
 
-        # Group the sinks by column, scan inputs staying with the original
+        # Group the sinks by column and parity, scan inputs staying with the original
         set groups [dict create]
-        foreach iterm $leaves {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+        foreach leaf $leaves {
+            lassign $leaf iterm parity
+            if {[[$iterm getMTerm] getName] eq "SI" && !$parity} {
                 dict lappend groups keep $iterm
                 continue
             }
             lassign [[$iterm getInst] getLocation] x y
             set column [expr {min($columns - 1, int(($x - $left) * $columns / $width))}]
-            dict lappend groups $column $iterm
+            dict lappend groups "$column $parity" $iterm
         }
 
-        # Detach the sinks and remove the old buffer tree
-        foreach iterm $leaves { $iterm disconnect }
-        foreach buffer $buffers {
-            set buffered [[$buffer findITerm Y] getNet]
-            odb::dbInst_destroy $buffer
-            if {$buffered ne "NULL" && [llength [$buffered getITerms]] == 0 && [llength [$buffered getBTerms]] == 0} {
-                odb::dbNet_destroy $buffered
+        # Detach the sinks and remove the old tree
+        foreach leaf $leaves { [lindex $leaf 0] disconnect }
+        foreach inst $passed {
+            set driven [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$driven ne "NULL" && [llength [$driven getITerms]] == 0 && [llength [$driven getBTerms]] == 0} {
+                odb::dbNet_destroy $driven
             }
         }
 
-        # Give the first group to the original and a new copy to every other
+        # Give every group a copy of its own, with an inverter where the sinks took the inverted value
         set base [string map {\\ {} [ _ ] {}} [regsub {\$.*} $name {}]]
-        set first 1
-        foreach column [lsort [dict keys $groups]] {
-            set members [dict get $groups $column]
-            if {$column eq "keep"} {
+        set copies 0
+        dict for {key members} $groups {
+            if {$key eq "keep"} {
                 foreach iterm $members { $iterm connect $net }
                 continue
             }
-            if {$first} {
-                foreach iterm $members { $iterm connect $net }
-                place_at_centre $flop $members
-                set first 0
-                continue
-            }
-            set clone [odb::dbInst_create $block [$flop getMaster] "${base}_clone_$column"]
+            lassign $key column parity
+            set suffix [expr {$parity ? "${column}_inverted" : $column}]
+            set clone [odb::dbInst_create $block [$flop getMaster] "${base}_clone_$suffix"]
             foreach pin {CLK D SE SI} {
                 set source [[$flop findITerm $pin] getNet]
                 if {$source ne "NULL"} { [$clone findITerm $pin] connect $source }
             }
-            set clone_net [odb::dbNet_create $block "[$net getName]_clone_$column"]
+            set clone_net [odb::dbNet_create $block "[$net getName]_clone_$suffix"]
             [$clone findITerm QN] connect $clone_net
-            foreach iterm $members { $iterm connect $clone_net }
             place_at_centre $clone $members
             copy_scan_position $flop $clone
+            incr copies
+            if {$parity} {
+                set flip [odb::dbInst_create $block $inverter "${base}_clone_${column}_inverter"]
+                [$flip findITerm A] connect $clone_net
+                set clone_net [odb::dbNet_create $block "[$net getName]_clone_${column}_inverter"]
+                [$flip findITerm Y] connect $clone_net
+                place_at_centre $flip $members
+            }
+            foreach iterm $members { $iterm connect $clone_net }
         }
-        puts "cloned $name into [expr {[dict size $groups] - [dict exists $groups keep]}] copies by column"
+        puts "cloned $name into $copies copies by column"
     }
 }
 

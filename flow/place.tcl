@@ -32,11 +32,13 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 # The queue's entries share clock-gate, bank-select and head-select nets of 2,048 sinks, which draw the whole queue
 # to the middle of the die in global placement, and the placer's regions diverge (GPL-0305). Each bit's private
 # cone is moved under its pin instead. A head-pointer copy for each 7.2 um column then drives about 21 multiplexer
-# bits, under the 24 sinks that a register may drive; the copies join the scan chains at the restitch below.
+# bits, under the 24 sinks that a register may drive. The bank select of the queue's load multiplexers is cloned
+# alike. The copies join the scan chains at the restitch below.
 if {$design eq "tess_top"} {
     source flow/clone.tcl
     pull_cones_to_ports {^wave_data\\?\[} 4 3
     clone_by_column {^u_output_queue/head\\\[} 96
+    clone_by_column {^u_staging/read_bank\$} 96
 }
 
 # Restitch each clock's chains by location

@@ -16,4 +16,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 06    tile       placement       +202.7      0              +31.4     —          —    3,079.3 cells   ``06-tile-balanced-place.rst``
 07    top        placement       −326.5      −453,982       +11.1     —          —    6,634.4 cells   ``07-top-pull-place.rst``
 08    top        placement       −280.5      −424,675       +11.1     —          —    6,684.7 cells   ``08-top-columns-place.rst``
+09    top        placement       −230.6      −28,538        +11.1     —          —    6,741.6 cells   ``09-top-bank-clone-place.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

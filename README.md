@@ -13,7 +13,8 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
 The design is not signed off. Both levels are placed at full size with the
 938 ps clock. The tile meets placed timing with 202.7 ps to spare; the top
-misses by 280.5 ps on three paths that cross the die (`runs/08`). Clock trees,
+misses by 230.6 ps on two paths that cross the die and that the plan's
+budgets do not allow for (`runs/08`, `runs/09`). Clock trees,
 routing, GDS and a whole sign-off run follow. Every known miss is listed in
 `signoff/pending` with its figure.
 
@@ -29,11 +30,11 @@ routing, GDS and a whole sign-off run follow. Every known miss is listed in
 | tile stage spread after route | at most 141 ps | 98.7 ps (placed, s02 to s12) | runs/06 |
 | tile SLVT share | at most 32% | 0.4% (placed) | runs/06 |
 | tile cells | 52,000 ceiling | 22,972 placed | runs/06 |
-| top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −280.5 ps, missed | runs/08 |
+| top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −230.6 ps, missed | runs/09 |
 | wave outputs, placed | 610 ps output delay | +16.0 ps | runs/08 |
-| top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized, 36,420 placed | runs/05, runs/08 |
+| top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized, 36,538 placed | runs/05, runs/09 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 12 um channels | runs/04 |
-| SLVT share, top | at most 32% | 4.5% (placed) | runs/08 |
+| SLVT share, top | at most 32% | 2.2% (placed) | runs/09 |
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503) | runs/06 |
 | static IR drop | 1% tile, 2% top | not run yet | |
 | sign-off | SIGNOFF PASS at both levels | not run yet | |
