@@ -1,7 +1,7 @@
 Run 07: top placement with each wave bit's cone under its pin
 =============================================================
 
-``make place-top report-top`` in ``build/lead/b`` with ``pull_cones_to_ports``
+``make place-top report-top`` in a separate build folder (``BUILD`` set on make's command line) with ``pull_cones_to_ports``
 after global placement: each ``wave_data`` bit's private cone (output
 inverter, multiplexer, entry flops, bank multiplexer: cells that drive at most
 three sinks, up to four cells back) is moved under its pin before the head

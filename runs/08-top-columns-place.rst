@@ -1,7 +1,7 @@
 Run 08: top placement with the head pointer cloned per 7.2 um column
 ====================================================================
 
-``make place-top report-top`` in ``build/lead/b``: the cones under their pins
+``make place-top report-top`` in a separate build folder (``BUILD`` set on make's command line): the cones under their pins
 as in run 07, the original head flops placed at the centre of their own sinks,
 and 96 copies of each head bit (about 21 sinks each).
 

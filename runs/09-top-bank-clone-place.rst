@@ -1,7 +1,7 @@
 Run 09: top placement with the bank select cloned as well
 =========================================================
 
-``make place-top report-top`` in ``build/lead/b``: as run 08, with the clone
+``make place-top report-top`` in a separate build folder: as run 08, with the clone
 step following inverters as well as buffers (a copy gets an inverter beside it
 where its sinks took the inverted value) and ``u_staging/read_bank`` cloned per
 7.2 um column like the head pointer.
