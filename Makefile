@@ -24,6 +24,7 @@ TOP := $(BUILD)/tess_top
 TILE_VIEWS := $(TILE)/views/tess_tile.lef $(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile_typical.lib $(TILE)/views/tess_tile_fast.lib
 STAGE_SCRIPTS := flow/setup.tcl flow/pins.tcl flow/chains.tcl
 
+.PHONY: route-tile gds-tile route-top gds-top views-tile signoff signoff-tile signoff-top own-checks
 .PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top floorplan-top place-top report-top \
 	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-early ci clean-tile clean-top FORCE
 
@@ -101,22 +102,61 @@ place-tile: $(TILE)/db/3_place.odb
 report-tile: $(TILE)/reports/3_summary.txt
 	@cat $<
 
-# Tile views, one corner a session
+# Clock tree, routing and final outputs of a level
+# $(1) level, $(2) more environment
+LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
+define late_stages
+$(BUILD)/$(1)/stamps/4_cts: FORCE
+	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+$(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
+	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2))
+
+$(BUILD)/$(1)/stamps/5_1_grt: FORCE
+	$$(call stamp,$$@,flow/global_route.tcl $(LATE_SCRIPTS))
+$(BUILD)/$(1)/db/5_1_grt.odb: $(BUILD)/$(1)/stamps/5_1_grt $(BUILD)/$(1)/db/4_cts.odb
+	$$(call run_stage,$(1),flow/global_route.tcl,$(BUILD)/$(1)/db/4_cts.odb,$$@,5_1_grt,$(2))
+
+$(BUILD)/$(1)/stamps/5_2_route: FORCE
+	$$(call stamp,$$@,flow/detail_route.tcl $(LATE_SCRIPTS))
+$(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/5_1_grt.odb
+	$$(call run_stage,$(1),flow/detail_route.tcl,$(BUILD)/$(1)/db/5_1_grt.odb,$$@,5_2_route,$(2))
+
+$(BUILD)/$(1)/stamps/5_3_fill: FORCE
+	$$(call stamp,$$@,flow/fill.tcl $(LATE_SCRIPTS))
+$(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(BUILD)/$(1)/db/5_2_route.odb
+	$$(call run_stage,$(1),flow/fill.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2))
+
+$(BUILD)/$(1)/stamps/6_final: FORCE
+	$$(call stamp,$$@,flow/final.tcl $(LATE_SCRIPTS))
+$(BUILD)/$(1)/db/6_final.odb $(BUILD)/$(1)/results/6_final.spef &: $(BUILD)/$(1)/stamps/6_final $(BUILD)/$(1)/db/5_3_fill.odb
+	$$(call run_stage,$(1),flow/final.tcl,$(BUILD)/$(1)/db/5_3_fill.odb,$(BUILD)/$(1)/db/6_final.odb,6_final,$(2) \
+		RESULTS=$(BUILD)/$(1)/results FINAL_DEF=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.def)
+
+# Stream the GDS with the platform's KLayout merge
+$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/db/6_final.odb
+	@echo "$(1): GDS"
+	@$$($(3)) do-gds > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.gds $$@
+endef
+
+# Tile views from the routed tile, one corner a session
+TILE_FINAL := $(TILE)/db/6_final.odb $(TILE)/results/6_final.spef
+VIEW_ENV = VIEWS=$(TILE)/views SPEF=$(TILE)/results/6_final.spef
 $(TILE)/stamps/views: FORCE
-	$(call stamp,$@,flow/views.tcl $(STAGE_SCRIPTS))
-$(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile.lef &: $(TILE)/stamps/views $(TILE)/db/3_place.odb
-	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_slow,VIEW_CORNER=SS VIEWS=$(TILE)/views)
-$(TILE)/views/tess_tile_fast.lib: $(TILE)/stamps/views $(TILE)/db/3_place.odb
-	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_fast,VIEW_CORNER=FF VIEWS=$(TILE)/views)
-$(TILE)/views/tess_tile_typical.lib: $(TILE)/stamps/views $(TILE)/db/3_place.odb
-	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/3_place.odb,,views_typical,VIEW_CORNER=TT VIEWS=$(TILE)/views)
+	$(call stamp,$@,flow/views.tcl $(LATE_SCRIPTS))
+$(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile.lef &: $(TILE)/stamps/views $(TILE_FINAL)
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/6_final.odb,,views_slow,VIEW_CORNER=SS $(VIEW_ENV))
+$(TILE)/views/tess_tile_fast.lib: $(TILE)/stamps/views $(TILE_FINAL)
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/6_final.odb,,views_fast,VIEW_CORNER=FF $(VIEW_ENV))
+$(TILE)/views/tess_tile_typical.lib: $(TILE)/stamps/views $(TILE_FINAL)
+	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/6_final.odb,,views_typical,VIEW_CORNER=TT $(VIEW_ENV))
 
 views-tile: $(TILE_VIEWS)
 
 # Top synthesis, with the tile and the SRAM as macros
 TOP_RESULTS := $(TOP)/results/asap7/tess_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) SOURCES='$(abspath $(TOP_SOURCES))' \
-	TILE_VIEWS='$(abspath $(TILE)/views)'
+	TILE_VIEWS='$(abspath $(TILE)/views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
 
 $(TOP)/stamps/1_synth: FORCE
 	$(call stamp,$@,$(TOP_SOURCES) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
@@ -169,6 +209,16 @@ place-top: $(TOP)/db/3_place.odb
 report-top: $(TOP)/reports/3_summary.txt
 	@cat $<
 
+# Late stages of both levels
+$(eval $(call late_stages,tess_tile,,TILE_ORFS))
+$(eval $(call late_stages,tess_top,$(TOP_LIBERTY),TOP_ORFS))
+$(TOP)/results/6_final.gds: $(TILE)/results/6_final.gds
+
+route-tile: $(TILE)/db/6_final.odb
+gds-tile: $(TILE)/results/6_final.gds
+route-top: $(TOP)/db/6_final.odb
+gds-top: $(TOP)/results/6_final.gds
+
 # Layout pictures
 $(BUILD)/%/reports/3_place.png: $(BUILD)/%/db/3_place.odb flow/image.tcl flow/image.py
 	$(call run_stage,$*,flow/image.tcl,$<,,image_def,IMAGE_DEF=$(BUILD)/$*/reports/3_place.def)
@@ -198,14 +248,28 @@ ci-model:
 	python3 model/tess_model.py --check
 
 ci-function:
-	signoff run signoff/tess_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/tile_function
-	signoff run signoff/tess_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_function
+	signoff run signoff/tess_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/tile_function
+	signoff run signoff/tess_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/top_function
 
 ci-early: check-tile $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/tess_tile.toml --early $(TILE)/db/3_place.odb --out $(CI)/tile_early
 	signoff run signoff/tess_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/top_early
 
-ci: ci-model ci-function ci-place-tile ci-early
+ci-xcheck: xcheck-tile-rtl xcheck-top-rtl
+
+ci: ci-model ci-function ci-xcheck ci-place-tile ci-early
+
+# Whole sign-off of both levels from a clean checkout, with the project's own scripts
+# The tile's run stays in build/signoff/tess_tile, where the top's check of levels reads it. Use make -k to go on past
+# a failing level.
+SIGNOFF_RUN_JOBS := 8
+signoff-tile: $(TILE)/results/6_final.gds $(TILE_VIEWS)
+	signoff run signoff/tess_tile.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff-top: $(TOP)/results/6_final.gds
+	signoff run signoff/tess_top.toml -j $(SIGNOFF_RUN_JOBS)
+
+signoff: signoff-tile signoff-top own-checks
 
 clean-tile:
 	rm -rf $(TILE)
@@ -214,3 +278,10 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# Project scripts: scan shift, four-state simulation, post-route checks and flat timing
+include mk/scan.mk
+include mk/checks.mk
+
+own-checks: scan-tile scan-top xcheck-tile xcheck-top check-route-tile check-route-top \
+	check-floorplan-tile-final check-floorplan-top-final flat-timing

@@ -392,6 +392,13 @@ the outputs tied low until the chains are stitched. Chains never mix the two
 clocks: chains 0 to 5 of the top are on ``clk`` and chains 6 and 7 on
 ``axi_clk``. The tile has four chains on ``clk``.
 
+The top's RTL threads the tiles' 64 chains into its six ``clk`` chains, ten or
+eleven tile segments each in tile order (chain *k* takes segments
+⌊64\ *k*/6⌋ to ⌊64(*k* + 1)/6⌋ − 1, segment 4\ *j* + *c* being chain *c* of
+tile *j*). The flow appends the top's own ``clk`` flops to each chain after its
+last tile segment, ordered by location, and gives chains 6 and 7 the AXI flops.
+Each chain inverts at every flop, because ``SDFH`` has only ``QN``.
+
 Floorplan
 ---------
 
@@ -430,7 +437,7 @@ trunk. The bands above and below the array then grow until the die is 1.6:1.
 =====================  ======================================================================
 region                 contents
 =====================  ======================================================================
-north band             clock, reset, patch and AXI pins at the centre of the north edge, the
+north band             clock, AXI reset, patch and AXI pins at the centre of the north edge, the
                        two table SRAMs flush with the edge, pins facing each other, the setup,
                        dispatcher, broadcast registers and the AXI slave
 tile array             2 rows of 8 tiles in R0, tile *j* at column *j*/2 and row *j* mod 2
@@ -439,10 +446,20 @@ queue rows             the output queue's entries and head multiplexer, between 
                        and the south edge
 staging row            ``u_stage_a_c`` and ``u_stage_b_c`` in slots 2\ *c* and 2\ *c* + 1,
                        each with its pin channel on its west side under a soft blockage
-south edge             ``wave_data`` in lane order under the staging slots, ``wave_valid`` and
-                       ``wave_ready`` at the centre
-east and west edges    scan outputs and scan inputs
+south edge             ``wave_data`` in lane order under the staging slots, ``wave_valid``,
+                       ``rst_n`` and ``wave_ready`` at the centre
+north edge, scan       scan inputs 0 to 5, each above the tile pin that its chain enters first
+west edge              ``scan_en`` and scan inputs 6 and 7
+east edge              scan outputs
 =====================  ======================================================================
+
+``rst_n`` sits beside ``wave_valid`` because it gates that output within the
+link's 610 ps output budget. At the north centre it left 210 ps for a 430 um
+crossing, and the top's placement missed by 230.6 ps (runs 08 and 09, R5). The
+same gate on ``patch_ready`` at the north edge has 390 ps for the crossing. The
+scan inputs of chains 0 to 5 moved from the west edge to the north edge
+because the scan ports' 188 ps budget in the functional mode does not allow a
+wire across the die to a tile in the east half.
 
 Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
 M5 tracks meet, so the macros' pins land on the top's tracks. The first top

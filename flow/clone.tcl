@@ -45,14 +45,20 @@ proc copy_scan_position {from to} {
 }
 
 # Clone each flop whose name matches the expression into one copy for each column of the die that its sinks occupy
+# With axis y the die is cut into bands from south to north instead.
 # The buffers and inverters that synthesis and placement put on the flop's net are removed. Sinks that took the
 # inverted value get it from an inverter beside their copy. The original keeps only its scan successor, and every copy
 # is placed at the centre of its sinks, so that each drives a short local net.
-proc clone_by_column {pattern columns} {
+proc clone_by_column {pattern columns {axis x}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    set left [$die xMin]
-    set width [expr {double([$die dx])}]
+    if {$axis eq "x"} {
+        set left [$die xMin]
+        set width [expr {double([$die dx])}]
+    } else {
+        set left [$die yMin]
+        set width [expr {double([$die dy])}]
+    }
     set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
     set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] $pattern]
     foreach name $flops {
@@ -68,8 +74,8 @@ proc clone_by_column {pattern columns} {
                 dict lappend groups keep $iterm
                 continue
             }
-            lassign [[$iterm getInst] getLocation] x y
-            set column [expr {min($columns - 1, int(($x - $left) * $columns / $width))}]
+            set position [lindex [[$iterm getInst] getLocation] [expr {$axis eq "x" ? 0 : 1}]]
+            set column [expr {min($columns - 1, int(($position - $left) * $columns / $width))}]
             dict lappend groups "$column $parity" $iterm
         }
 

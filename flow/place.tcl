@@ -34,11 +34,18 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 # cone is moved under its pin instead. A head-pointer copy for each 7.2 um column then drives about 21 multiplexer
 # bits, under the 24 sinks that a register may drive. The bank select of the queue's load multiplexers is cloned
 # alike. The copies join the scan chains at the restitch below.
+source flow/clone.tcl
 if {$design eq "tess_top"} {
-    source flow/clone.tcl
     pull_cones_to_ports {^wave_data\\?\[} 4 3
     clone_by_column {^u_output_queue/head\\\[} 96
     clone_by_column {^u_staging/read_bank\$} 96
+}
+
+# Clone the tile's triangle register by band
+# Each bit of s01_triangle feeds 73 to 101 comparator inputs of the ring search over the tile's height. A copy for
+# each quarter of the height drives about 25 of them.
+if {$design eq "tess_tile"} {
+    clone_by_column {^s01_triangle\\\[} 4 y
 }
 
 # Restitch each clock's chains by location

@@ -1,12 +1,16 @@
 # Tile abstract and timing views
 
-source flow/setup.tcl
+source flow/late.tcl
 
 # Write the timing model without the driving cell, which write_timing_model would count into every arc
+# scan_en stays free, so that the model keeps the scan arcs that the top's shift mode times.
 set ::tess_timing_model 1
+set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
-load_stage $::env(STAGE_INPUT) $corner
-estimate_parasitics -placement
+read_db $::env(STAGE_INPUT)
+foreach library [corner_libraries $corner] { read_liberty $library }
+read_constraints 1
+read_spef $::env(SPEF)
 set views $::env(VIEWS)
 file mkdir $views
 

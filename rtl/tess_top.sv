@@ -41,6 +41,12 @@ module tess_top
 );
 
   localparam int WAVE_BITS = LANES * RECORD_BITS;
+  localparam int CORE_CHAINS = 6;
+  localparam int TILE_CHAINS = 4 * TILES;
+
+  // scan segments of the tiles, four a tile
+  logic [TILE_CHAINS-1:0] tile_scan_in;
+  logic [TILE_CHAINS-1:0] tile_scan_out;
 
   // resets
   logic                north_reset_n;
@@ -223,8 +229,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[0*4 +: 4]),
+    .scan_out    (tile_scan_out[0*4 +: 4]),
     .in_valid    (lane_valid[0]),
     .in_triangle (lane_triangle[0]),
     .in_table    (broadcast),
@@ -235,8 +241,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[1*4 +: 4]),
+    .scan_out    (tile_scan_out[1*4 +: 4]),
     .in_valid    (lane_valid[1]),
     .in_triangle (lane_triangle[1]),
     .in_table    (broadcast),
@@ -247,8 +253,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[2*4 +: 4]),
+    .scan_out    (tile_scan_out[2*4 +: 4]),
     .in_valid    (lane_valid[2]),
     .in_triangle (lane_triangle[2]),
     .in_table    (broadcast),
@@ -259,8 +265,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[3*4 +: 4]),
+    .scan_out    (tile_scan_out[3*4 +: 4]),
     .in_valid    (lane_valid[3]),
     .in_triangle (lane_triangle[3]),
     .in_table    (broadcast),
@@ -271,8 +277,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[4*4 +: 4]),
+    .scan_out    (tile_scan_out[4*4 +: 4]),
     .in_valid    (lane_valid[4]),
     .in_triangle (lane_triangle[4]),
     .in_table    (broadcast),
@@ -283,8 +289,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[5*4 +: 4]),
+    .scan_out    (tile_scan_out[5*4 +: 4]),
     .in_valid    (lane_valid[5]),
     .in_triangle (lane_triangle[5]),
     .in_table    (broadcast),
@@ -295,8 +301,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[6*4 +: 4]),
+    .scan_out    (tile_scan_out[6*4 +: 4]),
     .in_valid    (lane_valid[6]),
     .in_triangle (lane_triangle[6]),
     .in_table    (broadcast),
@@ -307,8 +313,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[7*4 +: 4]),
+    .scan_out    (tile_scan_out[7*4 +: 4]),
     .in_valid    (lane_valid[7]),
     .in_triangle (lane_triangle[7]),
     .in_table    (broadcast),
@@ -319,8 +325,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[4]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[8*4 +: 4]),
+    .scan_out    (tile_scan_out[8*4 +: 4]),
     .in_valid    (lane_valid[8]),
     .in_triangle (lane_triangle[8]),
     .in_table    (broadcast),
@@ -331,8 +337,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[4]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[9*4 +: 4]),
+    .scan_out    (tile_scan_out[9*4 +: 4]),
     .in_valid    (lane_valid[9]),
     .in_triangle (lane_triangle[9]),
     .in_table    (broadcast),
@@ -343,8 +349,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[5]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[10*4 +: 4]),
+    .scan_out    (tile_scan_out[10*4 +: 4]),
     .in_valid    (lane_valid[10]),
     .in_triangle (lane_triangle[10]),
     .in_table    (broadcast),
@@ -355,8 +361,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[5]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[11*4 +: 4]),
+    .scan_out    (tile_scan_out[11*4 +: 4]),
     .in_valid    (lane_valid[11]),
     .in_triangle (lane_triangle[11]),
     .in_table    (broadcast),
@@ -367,8 +373,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[6]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[12*4 +: 4]),
+    .scan_out    (tile_scan_out[12*4 +: 4]),
     .in_valid    (lane_valid[12]),
     .in_triangle (lane_triangle[12]),
     .in_table    (broadcast),
@@ -379,8 +385,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[6]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[13*4 +: 4]),
+    .scan_out    (tile_scan_out[13*4 +: 4]),
     .in_valid    (lane_valid[13]),
     .in_triangle (lane_triangle[13]),
     .in_table    (broadcast),
@@ -391,8 +397,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[7]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[14*4 +: 4]),
+    .scan_out    (tile_scan_out[14*4 +: 4]),
     .in_valid    (lane_valid[14]),
     .in_triangle (lane_triangle[14]),
     .in_table    (broadcast),
@@ -403,8 +409,8 @@ module tess_top
     .clk         (clk),
     .rst_n       (column_reset_n[7]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (tile_scan_in[15*4 +: 4]),
+    .scan_out    (tile_scan_out[15*4 +: 4]),
     .in_valid    (lane_valid[15]),
     .in_triangle (lane_triangle[15]),
     .in_table    (broadcast),
@@ -642,7 +648,17 @@ module tess_top
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
-  // tie scan outputs low until scan insertion
-  assign scan_out = 8'b0000_0000;
+  // scan chains 0 to 5 pass through the tiles' chains first
+  // The top's own flops join each chain after its last tile segment when chains are stitched after synthesis.
+  for (genvar chain = 0; chain < CORE_CHAINS; chain++) begin : g_scan
+    localparam int FIRST = chain * TILE_CHAINS / CORE_CHAINS;
+    localparam int LAST = (chain + 1) * TILE_CHAINS / CORE_CHAINS - 1;
+    assign tile_scan_in[FIRST] = scan_in[chain];
+    for (genvar segment = FIRST + 1; segment <= LAST; segment++) begin : g_segment
+      assign tile_scan_in[segment] = tile_scan_out[segment-1];
+    end
+    assign scan_out[chain] = tile_scan_out[LAST];
+  end
+  assign scan_out[7:CORE_CHAINS] = '0;
 
 endmodule

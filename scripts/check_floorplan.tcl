@@ -94,6 +94,44 @@ if {$design eq "tess_tile"} {
         fail [format "die aspect %.3f:1, not 1.6:1 within 1%%" $aspect]
     }
     pass [format "die aspect %.3f:1 (1.6:1, tolerance 1%%)" $aspect]
+
+    # Measure the channels between neighbouring tiles, along each row and between the rows
+    section "tile channels"
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tess_tile"} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName]]
+    }
+    set channels {}
+    set row_keys [lsort -integer [dict keys $rows]]
+    foreach key $row_keys {
+        set row [lsort -integer -index 0 [dict get $rows $key]]
+        foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+            lappend channels [list [microns [expr {[lindex $east 0] - [lindex $west 1]}]] "[lindex $west 4] to [lindex $east 4]"]
+        }
+    }
+    foreach south_key [lrange $row_keys 0 end-1] north_key [lrange $row_keys 1 end] {
+        set south_row [dict get $rows $south_key]
+        foreach north [dict get $rows $north_key] {
+            foreach south $south_row {
+                if {[lindex $south 0] >= [lindex $north 1] || [lindex $north 0] >= [lindex $south 1]} continue
+                lappend channels [list [microns [expr {[lindex $north 2] - [lindex $south 3]}]] "[lindex $south 4] to [lindex $north 4]"]
+            }
+        }
+    }
+    set tile_count [llength [concat {*}[dict values $rows]]]
+    if {$tile_count != 16} { fail "the top holds $tile_count tiles, not 16" }
+    foreach channel $channels {
+        lassign $channel width between
+        if {$width > 12.0 + 1e-6} { fail [format "the channel from %s is %.3f um wide, over 12 um" $between $width] }
+        if {$width < 0} { fail "tiles $between overlap" }
+    }
+    if {[llength $channels]} {
+        set widths [lmap channel $channels { lindex $channel 0 }]
+        pass [format "%d tiles in %d rows, %d channels of %.3f to %.3f um (at most 12 um)" $tile_count [llength $row_keys] \
+            [llength $channels] [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths]]
+    }
 }
 
 # Pin sides
@@ -114,9 +152,10 @@ if {$design eq "tess_tile"} {
     pass "$count ports on their edges, clk at mid-height"
 } else {
     set count 0
-    foreach pattern {patch_* s_axi_* clk axi_clk rst_n axi_rst_n} { incr count [check_side $pattern north] }
-    foreach pattern {wave_*} { incr count [check_side $pattern south] }
-    foreach pattern {scan_in* scan_en} { incr count [check_side $pattern west] }
+    foreach pattern {patch_* s_axi_* clk axi_clk axi_rst_n} { incr count [check_side $pattern north] }
+    foreach pattern {wave_* rst_n} { incr count [check_side $pattern south] }
+    foreach pattern {scan_in\\[[0-5]\\]} { incr count [check_side $pattern north] }
+    foreach pattern {scan_in\\[[67]\\] scan_en} { incr count [check_side $pattern west] }
     foreach pattern {scan_out*} { incr count [check_side $pattern east] }
 
     # Hold each wave lane under its staging macro, in lane order
@@ -165,7 +204,7 @@ foreach inst $macros {
     set high_x [expr {[$box xMax] + [$halo xMax]}]
     set high_y [expr {[$box yMax] + [$halo yMax]}]
     foreach cell [$block getInsts] {
-        if {[[$cell getMaster] isBlock] || [string match TAPCELL* [[$cell getMaster] getName]]} continue
+        if {[[$cell getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$cell getMaster] getName]]} continue
         lassign [$cell getLocation] x y
         if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
             fail "cell [$cell getName] sits in the keep-out of $name"

@@ -21,3 +21,6 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Take the tile and the SRAM as macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_VIEWS)/tess_tile.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(TILE_VIEWS)/tess_tile_slow.lib
+
+# Merge the routed tile's GDS into the top's
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -127,10 +127,11 @@ for {set lane 0} {$lane < 16} {incr lane} {
     set slot_left [expr {$margin + $lane * $slot_width}]
     place_edge_pins south $names M5 [expr {$slot_left + 1.0}] [expr {$slot_left + $slot_width - 1.0}]
 }
-place_edge_pins south {wave_valid wave_ready} M5 [expr {$centre - 0.8}] [expr {$centre + 0.8}]
+# rst_n stands beside them, because it gates wave_valid within the link's output budget.
+place_edge_pins south {wave_valid rst_n wave_ready} M5 [expr {$centre - 0.9}] [expr {$centre + 0.9}]
 
-# Place clocks and resets at the north centre, the patch input west of them and the AXI slave east
-place_edge_pins north {rst_n clk axi_clk axi_rst_n} M5 [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+# Place clocks and the AXI reset at the north centre, the patch input west of them and the AXI slave east
+place_edge_pins north {clk axi_clk axi_rst_n} M5 [expr {$centre - 2.0}] [expr {$centre + 2.0}]
 set patch {patch_valid patch_ready}
 for {set bit 0} {$bit < 64} {incr bit} { lappend patch "patch_data\[$bit\]" }
 place_edge_pins north $patch M5 [expr {$centre - 2.5 - 0.4 * [llength $patch]}] [expr {$centre - 2.5}]
@@ -141,8 +142,25 @@ foreach bterm [$block getBTerms] {
 set axi [lsort -dictionary $axi]
 place_edge_pins north $axi M5 [expr {$centre + 2.5}] [expr {$centre + 2.5 + 0.4 * [llength $axi]}]
 
-# Place scan inputs west and scan outputs east, the AXI chains nearest the north band
-place_edge_pins west {scan_en scan_in[6] scan_in[7] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]} M4
+# Place each core chain's scan input on the north edge above the tile pin that the chain enters first
+# The functional mode keeps a 188 ps budget on scan ports, which a wire from the west edge to a tile in the east
+# half of the array cannot meet. A pin that would land among the clock, patch and AXI pins goes east of them.
+set busy_low [expr {$centre - 2.5 - 0.4 * [llength $patch] - 1.0}]
+set busy_high [expr {$centre + 2.5 + 0.4 * [llength $axi] + 1.0}]
+for {set chain 0} {$chain < 6} {incr chain} {
+    set entry ""
+    foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set entry $iterm }
+    }
+    if {$entry eq ""} { stop "scan_in\[$chain\] reaches no tile" }
+    set box [$entry getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$x > $busy_low && $x < $busy_high} { set x [expr {$busy_high + 2.0 * $chain}] }
+    place_edge_pins north [list "scan_in\[$chain\]"] M5 [expr {$x - 0.5}] [expr {$x + 0.5}]
+}
+
+# Place the enable and the AXI chains' inputs west and the scan outputs east, the AXI chains nearest the north band
+place_edge_pins west {scan_en scan_in[6] scan_in[7]} M4
 place_edge_pins east {scan_out[6] scan_out[7] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]} M4
 
 # Check that every port is placed

@@ -1,0 +1,36 @@
+# Global route
+
+source flow/late.tcl
+load_late_stage $::env(STAGE_INPUT) 1
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Reserve a quarter of each routing layer's tracks for detailed routing, as the platform does
+set top_layer [expr {$design eq "tess_top" ? "M7" : "M6"}]
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.5
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+report_stage_slack "global route"
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin 10 -max_utilization 85
+
+# Legalize the repair and route its nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+check_placement
+
+estimate_parasitics -global_routing
+report_stage_slack "repaired at global route"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/5_1_worst_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/5_1_worst_hold.txt
+global_connect
+
+save_stage $::env(STAGE_OUTPUT)
