@@ -226,6 +226,14 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/db/3_place.odb flow/image.tcl flow/im
 	@rm -f $(BUILD)/$*/reports/3_place.def
 	@echo "wrote $@"
 
+$(BUILD)/%/reports/6_final.png: $(BUILD)/%/db/6_final.odb flow/image.tcl flow/image.py
+	$(call run_stage,$*,flow/image.tcl,$<,,image_final_def,IMAGE_DEF=$(BUILD)/$*/reports/6_final.def)
+	@$(PYTHON_EXE) flow/image.py $(PLATFORM_DIR) $(BUILD)/$*/reports/6_final.def $@ $(abspath $(wildcard $(TILE)/views/tess_tile.lef))
+	@rm -f $(BUILD)/$*/reports/6_final.def
+	@echo "wrote $@"
+
+image-tile-final: $(TILE)/reports/6_final.png
+image-top-final: $(TOP)/reports/6_final.png
 image-tile: $(TILE)/reports/3_place.png
 image-top: $(TOP)/reports/3_place.png
 

@@ -466,6 +466,35 @@ M5 tracks meet, so the macros' pins land on the top's tracks. The first top
 placement has a core of 692.064 x 432.000 um (1.602:1) inside a die of
 696.384 x 436.320 um.
 
+Clock trees
+-----------
+
+Both levels build their trees with OpenROAD's tree builder from LVT
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers, with clock wires estimated on M5.
+The SDC is read again once the tree exists, so that every port budget counts
+from the registers' mean arrival, and setup and hold are then repaired at the
+slow and fast corners together with 10 ps of hold margin.
+
+In the tile the tree reaches the registers 240.8 ps after the clock pin, and
+the tile's Liberty view carries that insertion delay (run 10). At the top the
+builder puts the tiles' clock pins on a tree of their own and delays the
+register tree by the tiles' insertion delay. The top then finishes the tree in
+three steps, each measured at the slow corner:
+
+* Every tile pin is delayed to the registers' mean arrival less the tile's
+  insertion delay, so the tiles' registers and the top's see the edge
+  together.
+* Every SRAM is taken off the builder's macro tree, tapped from the nearest
+  tile's clock net through a buffer of its own, and delayed to 50 ps ahead of
+  the registers' mean arrival (R4). The early edge covers the SRAM's hold on
+  the write data from the tiles.
+* ``axi_clk`` is delayed at its root to ``clk``'s mean arrival, because the
+  two clocks are related with aligned edges at the pins and the AXI slave's own
+  tree is only two buffers deep.
+
+Delays are chains of ``BUFx4`` of about 25 ps each, added in rounds, so a pin
+ends within about half a buffer of its target or later.
+
 Power grid
 ----------
 

@@ -14,8 +14,8 @@ foreach net [$block getNets] {
 }
 
 # Take the SRAMs' clock pins off their nets, so that the tree builder does not put them on its macro tree
-# The builder clocked SRAMs well ahead of the registers that drive them. Each SRAM is hung on the register
-# tree after it is built instead.
+# The builder clocks its macro tree for the tiles' insertion delay, which would leave the SRAMs far ahead of
+# the registers. Each SRAM gets its own delay after the tree instead.
 proc detach_sram_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -30,82 +30,139 @@ proc detach_sram_clocks {} {
     return $detached
 }
 
-# Return the input net and the location of each tree buffer that drives registers of a clock net's tree
-proc leaf_buffers {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL"} continue
-            lappend pending $output
-            foreach load [$output getITerms] {
-                if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isSequential]} {
-                    lappend leaves [list $net [$inst getLocation]]
-                    break
-                }
-            }
-        }
-    }
-    return $leaves
+# Return a pin's mean clock arrival at the slow corner, in ps
+# The timing is brought up to date first, because the arrivals are read from the search's paths.
+proc clock_arrival {name clock} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock slow]} { stop "$clock reaches $name at no slow-corner arrival" }
+    return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
-# Hang each SRAM on a buffer of its own, fed from the input net of the nearest leaf buffer of its old clock net's tree
-# The leaf buffer's input switches one buffer ahead of the registers around it, which taps the SRAM's clock early
-# as its hold on the write data asks. The SRAM's own buffer stands at its clock pin, so that no long unbuffered
-# wire reaches the pin.
-proc hang_srams {detached} {
+# Return the tile's insertion delay at the slow corner from its Liberty view
+proc tile_insertion {} {
+    set channel [open [lindex $::env(BLOCK_LIBERTY_SS) 0]]
+    set text [read $channel]
+    close $channel
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+        stop "the tile's Liberty gives no clock insertion delay"
+    }
+    return $delay
+}
+
+# Put a chain of delay buffers in front of an instance's clock pin, beside the pin
+proc delay_clock_pin {inst pin count} {
     set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-    set leaves_of {}
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst_box [$inst getBBox]
+    if {$x - [$inst_box xMin] < [$inst_box xMax] - $x} {
+        set x [expr {[$inst_box xMin] - 2000}]
+    } else {
+        set x [expr {[$inst_box xMax] + 1000}]
+    }
+    set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
+    for {set step 0} {$step < $count} {incr step} {
+        set index [incr ::clock_delay_count]
+        set source [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master "${base}_clock_delay_$index"]
+        set net [odb::dbNet_create $block "${base}_clock_delay_$index"]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Clock an SRAM from a tile's clock pin net through a strong buffer beside that pin
+# The buffer drives the long wire down to the SRAM, so the tile's own net keeps its load.
+proc tap_clock {inst tap} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
+    set buffer [odb::dbInst_create $block $master "${base}_clock_tap"]
+    set net [odb::dbNet_create $block "${base}_clock_tap"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$tap getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    set box [$tap getBBox]
+    $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# Bring each clock pin in a list to its target arrival with delay buffers, in rounds
+# Each round measures the pins and adds the buffers that the remaining gap calls for, so a pin can only be delayed.
+proc meet_arrivals {targets clock} {
+    set step 25.0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set added 0
+        foreach {name target} $targets {
+            lassign [split $name ,] inst_name pin
+            set arrival [clock_arrival $inst_name/$pin $clock]
+            set count [expr {round(($target - $arrival) / $step)}]
+            if {$count <= 0} continue
+            delay_clock_pin [[ord::get_db_block] findInst $inst_name] $pin $count
+            incr added $count
+        }
+        puts "round $round: added $added delay buffers"
+        if {!$added} break
+    }
+    estimate_parasitics -placement
+    foreach {name target} $targets {
+        lassign [split $name ,] inst_name pin
+        puts [format "%s/%s arrives at %.1f ps against %.1f ps" $inst_name $pin [clock_arrival $inst_name/$pin $clock] $target]
+    }
+}
+
+# Finish the top's tree after the tree builder
+# The tile's registers must see clk when the top's do, so each tile pin is brought to the registers' mean arrival
+# less the tile's insertion delay. Each SRAM taps the nearest tile's clock net and is brought 50 ps ahead of the
+# registers, which covers its hold on the tiles' write data. axi_clk, related to clk with aligned edges, is delayed at
+# its root to clk's mean arrival.
+proc attach_sram_clocks {detached} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set insertion [tile_insertion]
+    puts [format "clk registers' mean arrival %.1f ps, tile insertion %.1f ps" $mean $insertion]
+
+    # Tap each SRAM on the nearest tile's clock pin net
+    set tiles [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] tess_tile]
+    set targets {}
     foreach entry $detached {
-        lassign $entry inst net
-        set name [$net getName]
-        if {![dict exists $leaves_of $name]} { dict set leaves_of $name [leaf_buffers $net] }
-        set leaves [dict get $leaves_of $name]
-        if {![llength $leaves]} { stop "no leaf buffer on the tree of $name for [$inst getName]" }
-        set pin_box [[$inst findITerm clk] getBBox]
-        set pin_x [$pin_box xMin]
-        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set inst [lindex $entry 0]
+        lassign [$inst getLocation] x y
         set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            lassign $leaf leaf_net location
-            lassign $location lx ly
-            set distance [expr {abs($lx - $pin_x) + abs($ly - $pin_y)}]
+        foreach tile $tiles {
+            set box [[[lindex $tile 0] findITerm clk] getBBox]
+            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $leaf_net
+                set best [lindex $tile 0]
                 set best_distance $distance
             }
         }
-        set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
-        set buffer [odb::dbInst_create $block $master "${base}_clock_buffer"]
-        set pin_net [odb::dbNet_create $block "${base}_clock"]
-        $pin_net setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm Y] connect $pin_net
-        [$inst findITerm clk] connect $pin_net
-        set box [$inst getBBox]
-        if {$pin_x <= ([$box xMin] + [$box xMax]) / 2} {
-            set x [expr {[$box xMin] - round(2.0 * $micron)}]
-        } else {
-            set x [expr {[$box xMax] + round(1.0 * $micron)}]
-        }
-        $buffer setLocation $x $pin_y
-        $buffer setPlacementStatus PLACED
-        puts [format "SRAM %s clocked by %s from %s, %.1f um from its leaf buffer" [$inst getName] \
-            [$buffer getName] [$best getName] [expr {$best_distance / double($micron)}]]
+        tap_clock $inst [$best findITerm clk]
+        lappend targets "[$inst getName],clk" [expr {$mean - 50.0}]
     }
+    foreach tile $tiles {
+        lappend targets "[[lindex $tile 0] getName],clk" [expr {$mean - $insertion}]
+    }
+    meet_arrivals $targets clk
+    balance_axi_clock
 }
-
 # Delay axi_clk at its root until its registers' mean arrival meets that of clk
 # The two clocks are related, with aligned edges at the pins, and the core tree is several hundred picoseconds deep
-# while the AXI slave's is two buffers. The delay is a chain of buffers beside the pin, one measured first.
+# while the AXI slave's is two buffers. The delay is a chain of buffers beside the pin, added in measured rounds.
 proc balance_axi_clock {} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
@@ -113,43 +170,30 @@ proc balance_axi_clock {} {
     set port [$block findBTerm axi_clk]
     set x [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] xMin]
     set y [expr {[[$block getCoreArea] yMax] - round(2.0 * $micron)}]
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set target [mean_clock_arrival clk slow]
-    set start [mean_clock_arrival axi_clk slow]
-    puts [format "mean arrival: clk %.1f ps, axi_clk %.1f ps" $target $start]
-
     set count 0
-    set step 0.0
-    set wanted 1
-    while {$count < $wanted} {
-        set root [$port getNet]
-        set buffer [odb::dbInst_create $block $master "axi_clock_delay_$count"]
-        set tree [odb::dbNet_create $block "axi_clock_delay_$count"]
-        $tree setSigType CLOCK
-        foreach iterm [$root getITerms] {
-            $iterm disconnect
-            $iterm connect $tree
-        }
-        [$buffer findITerm A] connect $root
-        [$buffer findITerm Y] connect $tree
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        incr count
-        if {$count == 1} {
-            estimate_parasitics -placement
-            set step [expr {[mean_clock_arrival axi_clk slow] - $start}]
-            if {$step <= 0} { stop "a delay buffer on axi_clk added no delay" }
-            set wanted [expr {max(1, round(($target - $start) / $step))}]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+        set wanted [expr {round($gap / 25.0)}]
+        puts [format "axi_clk is %.1f ps ahead of clk: adding %d buffers" $gap [expr {max(0, $wanted)}]]
+        if {$wanted <= 0} break
+        for {set step 0} {$step < $wanted} {incr step} {
+            set root [$port getNet]
+            set buffer [odb::dbInst_create $block $master "axi_clock_delay_$count"]
+            set tree [odb::dbNet_create $block "axi_clock_delay_$count"]
+            $tree setSigType CLOCK
+            foreach iterm [$root getITerms] {
+                $iterm disconnect
+                $iterm connect $tree
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm Y] connect $tree
+            $buffer setLocation [expr {$x + ($count % 20) * 1000}] [expr {$y - ($count / 20) * 270}]
+            $buffer setPlacementStatus PLACED
+            incr count
         }
     }
     estimate_parasitics -placement
-    puts [format "axi_clk delayed by %d buffers of %.1f ps: mean arrival %.1f ps against clk %.1f ps" $count $step \
+    puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against clk %.1f ps" $count \
         [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
-}
-
-# Finish the top's tree: hang the SRAMs on it and bring axi_clk to clk's arrival
-proc attach_sram_clocks {detached} {
-    hang_srams $detached
-    balance_axi_clock
 }

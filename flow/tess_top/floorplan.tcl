@@ -87,6 +87,19 @@ for {set tile 0} {$tile < 16} {incr tile} {
     place_block u_tile_$tile [expr {$array_left + $column * ($tile_width + $channel)}] $row R0 1.0
 }
 
+# Keep the placer out of the channels between tile columns
+# The tiles block M1 to M6 and leave only M7, which runs north and south, so a net between cells in two of these
+# channels has no way across and global routing overflowed inside the tiles. The blockages are soft, so that
+# repair can still buffer the wires that run along a channel. The channel between the rows and the bands above
+# and below the array stay open for cells and for east-west wires.
+for {set column 0} {$column < 7} {incr column} {
+    set west [[$block findInst u_tile_[expr {2 * $column}]] getBBox]
+    set east [[$block findInst u_tile_[expr {2 * $column + 2}]] getBBox]
+    set low [[$block findInst u_tile_[expr {2 * $column + 1}]] getBBox]
+    set channel_blockage [odb::dbBlockage_create $block [$west xMax] [$low yMin] [$east xMin] [$west yMax]]
+    $channel_blockage setSoft
+}
+
 # Place the staging row across the south band, lane l in slot l with its pin channel to the west
 # Lane 2c is in u_stage_a_c and lane 2c + 1 in u_stage_b_c, both under column c.
 set slot_width [expr {$core_width / 16.0}]
