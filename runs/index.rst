@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are setup at the slow
-corner, hold at the slow corner with ideal clocks, all at placement. Overflow
-and DRC wait for routing.
+corner. Up to run 09 and for run 12 they are placed figures with ideal clocks,
+hold at the slow corner. Run 10 gives the extracted figures of its sign-off
+run (hold at the fast corner), and run 11 the hold after the tree in the flow
+mode. Overflow is global routing's total.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -17,4 +19,7 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 07    top        placement       −326.5      −453,982       +11.1     —          —    6,634.4 cells   ``07-top-pull-place.rst``
 08    top        placement       −280.5      −424,675       +11.1     —          —    6,684.7 cells   ``08-top-columns-place.rst``
 09    top        placement       −230.6      −28,538        +11.1     —          —    6,741.6 cells   ``09-top-bank-clone-place.rst``
+10    tile       sign-off        +196.4      0              +6.7      0          0    3,233.8 cells   ``10-tile-route.rst``
+11    top        clock tree      —           —              −127.6    —          —    —               ``11-top-clock-tree.rst``
+12    top        global route    −197.8      −26,687        +11.1     130,352    —    6,705.3 cells   ``12-top-global-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

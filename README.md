@@ -9,14 +9,15 @@ valid/ready link. The top holds the patch setup, a 64-patch table in two SRAMs,
 the dispatcher, 16 staging SRAMs, a three-entry output queue and an AXI4-Lite
 slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
-![placed tile, run 06](runs/06-tile-balanced-place.png)
+![routed tile, run 10](runs/10-tile-route.png)
 
-The design is not signed off. Both levels are placed at full size with the
-938 ps clock. The tile meets placed timing with 202.7 ps to spare; the top
-misses by 230.6 ps on two paths that cross the die and that the plan's
-budgets do not allow for (`runs/08`, `runs/09`). Clock trees,
-routing, GDS and a whole sign-off run follow. Every known miss is listed in
-`signoff/pending` with its figure.
+The design is not signed off. The tile is routed to GDS and gives SIGNOFF
+PASS in both modes at 938 ps (run 10). The top is placed with the routed
+tile's views and has its clock tree (run 11), but its global routing does not
+converge: with only M7 free over the tiles, which runs north and south, nets
+that must cross the tile array from east to west overflow inside the tiles
+(run 12). The top has no routed database, GDS or sign-off run yet. Every known
+miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -26,18 +27,20 @@ routing, GDS and a whole sign-off run follow. Every known miss is listed in
 | the same after staging has filled, factor 17 | at least 15 | 15.47 | top bench `test=staging_conflict` |
 | first wave from an idle block | at most 27 cycles | 20 | top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
-| tile setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | +202.7 ps | runs/06 |
-| tile stage spread after route | at most 141 ps | 98.7 ps (placed, s02 to s12) | runs/06 |
-| tile SLVT share | at most 32% | 0.4% (placed) | runs/06 |
-| tile cells | 52,000 ceiling | 22,972 placed | runs/06 |
-| top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −230.6 ps, missed | runs/09 |
-| wave outputs, placed | 610 ps output delay | +16.0 ps | runs/08 |
-| top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized, 36,538 placed | runs/05, runs/09 |
-| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 12 um channels | runs/04 |
-| SLVT share, top | at most 32% | 2.2% (placed) | runs/09 |
-| tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503) | runs/06 |
-| static IR drop | 1% tile, 2% top | not run yet | |
-| sign-off | SIGNOFF PASS at both levels | not run yet | |
+| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners | runs/10 |
+| tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
+| tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
+| tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
+| tile register fanout after route | at most 24 sinks | 9 | runs/10, `make check-route-tile` |
+| tile cells | 52,000 ceiling | 20,601 routed (no taps or fill) | runs/10 |
+| tile static IR drop | 1% | 0.33% (2.3 mV) | runs/10 |
+| tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
+| tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
+| top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | SRAMs 570 to 688 ps against 582, tile pins 404 to 455 ps against 414 | runs/11 |
+| top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
+| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing overflows | runs/12 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -57,15 +60,39 @@ The test command is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-model's self-check, the tile's flow through global placement with its checks
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the model's self-check, the four-state simulation of both levels' RTL
+in Icarus, the tile's flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and the floorplan and scan targets), and `signoff run --early` on the
 placed tile and on the top. `.ci/run` installs what it needs and calls it.
 
-`make place-tile`, `make place-top` and `make report-tile report-top` build
-the levels stage by stage under `build/`, each stage saving a database. A
-stage is rebuilt when the content of its inputs changes.
+`make` builds the levels stage by stage under `build/`, each stage saving a
+database, and rebuilds a stage when the content of its inputs changes:
+
+| target | result |
+|---|---|
+| `place-tile`, `place-top` | databases to placement, `report-*` their summary |
+| `route-tile`, `route-top` | clock tree, global and detailed route, filler, final database, netlist, SPEF and SDC |
+| `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
+| `views-tile` | the tile's LEF abstract and a Liberty view per corner, each corner in a session of its own |
+| `signoff-tile`, `signoff-top` | a whole `signoff run` of the level |
+| `own-checks` | the project's own scripts on the final databases (below) |
+| `signoff` | all of the above from a clean checkout |
+
+The project's own scripts cover what `signoff` does not check. Each has a
+target that feeds it a bad input and expects it to fail.
+
+| script | target | bad input |
+|---|---|---|
+| scan shift through every chain (Verilator) | `scan-tile`, `scan-top` | `scan-tile-broken` |
+| four-state run, no control output unknown after reset (Icarus) | `xcheck-tile`, `xcheck-top` | `xcheck-tile-broken`, `xcheck-top-broken` |
+| register fanout, clones on chains, SLVT share, stage spread | `check-route-tile`, `check-route-top` | `check-route-bad` |
+| outline, utilization, channels, pins, chains | `check-floorplan-tile-final`, `check-floorplan-top-final` | `check-floorplan-bad` |
+| flat timing of both levels in OpenSTA | `flat-timing` | `flat-timing-bad` |
+
+Run so far: all of them on the tile (pass) and every bad-input target (each
+fails as it should). The top's targets wait for its routed database.
 
 ## Layout of the repository
 
