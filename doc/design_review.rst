@@ -44,7 +44,8 @@ flow are recorded in ``runs/``.
        read through a 3:1 multiplexer under a registered head pointer.
        ``wave_ready`` drives only the head side.
      - The ``wave_ready`` paths in the top's placed timing report at the slow
-       corner (``runs/``).
+       corner. Still open: −197.8 ps at placement (run 12), with the head
+       pointer's next state computed once and driven to 96 column copies.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins
@@ -53,8 +54,10 @@ flow are recorded in ``runs/``.
      - The SRAM clocks are tapped about 50 ps ahead of their drivers. The
        tile's ``out_record`` has a minimum output delay, so that any further
        hold fix sits inside the tile.
-     - The tile's SDC (minimum output delay). Hold at the fast corner on
-       every SRAM pin follows the clock tree of the first full pass.
+     - The tile's SDC (minimum output delay). The top's tree delays each
+       SRAM's tap to 50 ps ahead of the registers' mean arrival (run 11); four
+       SRAMs end 45 to 106 ps later than that. Hold at the fast corner on the
+       SRAM pins waits for the routed top.
    * - R5
      - A registered ``patch_ready`` is still high at the edge at which
        ``rst_n`` is first sampled low, so a patch is handed over and then
@@ -63,7 +66,9 @@ flow are recorded in ``runs/``.
      - Each handshake output is gated by its domain's reset pin after its
        port register, and the resets have input budgets that fit these paths.
      - ``tess_top_tb`` runs ``test=reset_core``, ``test=reset_axi`` and
-       ``test=reset_both``.
+       ``test=reset_both``. The ``rst_n`` pin sits beside ``wave_valid`` at
+       the south edge, because from the north centre the gate missed by
+       230.6 ps at placement (run 09). Its paths meet at placement (run 12).
    * - R6
      - Counters on ``axi_clk`` lose core events: at factor 64, 16 waves leave
        in 8 ``axi_clk`` cycles, and one-cycle events on the other phase are

@@ -461,6 +461,13 @@ scan inputs of chains 0 to 5 moved from the west edge to the north edge
 because the scan ports' 188 ps budget in the functional mode does not allow a
 wire across the die to a tile in the east half.
 
+Soft placement blockages cover the channels between tile columns. The tiles
+block M1 to M6, so over the array only M7 is free and it runs north and south.
+A net between cells in two of these channels has no way east or west there.
+Global routing of the top still overflows inside the tiles with the blockages
+in place (run 12), so the array's routing resources are an open question of
+this plan.
+
 Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
 M5 tracks meet, so the macros' pins land on the top's tracks. The first top
 placement has a core of 692.064 x 432.000 um (1.602:1) inside a die of

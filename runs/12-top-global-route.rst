@@ -44,11 +44,26 @@ cells in the channels are not the cause. Over the tiles only M7 is free, and it
 runs north and south. The south row's 512-bit table word, lane registers and
 resets must all pass over the north row on M7, where about 470 tracks of a
 tile's width remain after the 25% adjustment and the M7 straps, against about
-530 nets. The likely cause, from this count and not yet traced net by net, is
-that this demand spills onto the blocked layers and the router then looks for
-east-west detours through the tiles.
+530 nets. That count suggested that the demand spills onto the blocked layers,
+but the trials below do not bear it out.
 
-Candidate fixes for the next run, not tried here: tie off the 68 table-word
-bits that the tile does not read at the top, so that about 460 nets cross the
-north row; lower the M7 adjustment over the array; and let the south row's
-nets come down the 12 um channels on M3 and M5. Each is judged at global route.
+Two of the candidate fixes were then tried on the same database, each a
+global route with two congestion iterations, counted from the congestion
+report (gcells over capacity, their summed overflow, and those at least 5 um
+inside a tile):
+
+==========================================  =======  ========  ============
+trial                                       gcells   overflow  inside tiles
+==========================================  =======  ========  ============
+as run, M7 adjusted by 0.25                 18,249   23,197    11,748
+M7 not adjusted                             18,339   22,985    11,618
+M7 not adjusted, 68 unread bits cut at
+the tiles (1,088 pins)                      16,262   20,279    10,263
+==========================================  =======  ========  ============
+
+Neither moves the count by more than 13%, so the M7 track count over the north
+row is not the main cause, and the estimate above does not explain the
+overflow. The guide of ``column_reset_n[3]``, for one, climbs on M5 straight
+through tile 6, whose abstract blocks M5, instead of on M7 over it, while M7
+is 1.2% used. Why the router's layer assignment leaves M7 alone over the tiles
+is the open question for the next run, ahead of any change to the floorplan.
