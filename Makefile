@@ -21,10 +21,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 TILE := $(BUILD)/tess_tile
 TOP := $(BUILD)/tess_top
-TILE_VIEWS := $(TILE)/views/tess_tile.lef $(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile_typical.lib $(TILE)/views/tess_tile_fast.lib
+# The top reads the tile's committed views, which make update-views copies from a routed tile's build
+# Sign-off's rebuilt check holds them equal to the ones that the routed tile gives.
+TILE_BUILT_VIEWS := $(TILE)/views/tess_tile.lef $(TILE)/views/tess_tile_slow.lib $(TILE)/views/tess_tile_typical.lib $(TILE)/views/tess_tile_fast.lib
+TILE_VIEWS := views/tess_tile.lef views/tess_tile_slow.lib views/tess_tile_typical.lib views/tess_tile_fast.lib
 STAGE_SCRIPTS := flow/setup.tcl flow/pins.tcl flow/chains.tcl
 
-.PHONY: route-tile gds-tile route-top gds-top views-tile signoff signoff-tile signoff-top own-checks
+.PHONY: update-views route-tile gds-tile route-top gds-top views-tile signoff signoff-tile signoff-top own-checks
 .PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top floorplan-top place-top report-top \
 	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-early ci clean-tile clean-top FORCE
 
@@ -151,12 +154,15 @@ $(TILE)/views/tess_tile_fast.lib: $(TILE)/stamps/views $(TILE_FINAL)
 $(TILE)/views/tess_tile_typical.lib: $(TILE)/stamps/views $(TILE_FINAL)
 	$(call run_stage,tess_tile,flow/views.tcl,$(TILE)/db/6_final.odb,,views_typical,VIEW_CORNER=TT $(VIEW_ENV))
 
-views-tile: $(TILE_VIEWS)
+views-tile: $(TILE_BUILT_VIEWS)
+
+update-views: $(TILE_BUILT_VIEWS)
+	cp $(TILE_BUILT_VIEWS) views/
 
 # Top synthesis, with the tile and the SRAM as macros
 TOP_RESULTS := $(TOP)/results/asap7/tess_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) SOURCES='$(abspath $(TOP_SOURCES))' \
-	TILE_VIEWS='$(abspath $(TILE)/views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
+	TILE_VIEWS='$(abspath views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
 
 $(TOP)/stamps/1_synth: FORCE
 	$(call stamp,$@,$(TOP_SOURCES) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
@@ -172,7 +178,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth $(TILE_VIEWS)
 synth-top: $(TOP_RESULTS)/1_synth.odb
 
 # Top stages
-TOP_LIBERTY = BLOCK_LIBERTY_SS=$(TILE)/views/tess_tile_slow.lib BLOCK_LIBERTY_FF=$(TILE)/views/tess_tile_fast.lib
+TOP_LIBERTY = BLOCK_LIBERTY_SS=views/tess_tile_slow.lib BLOCK_LIBERTY_FF=views/tess_tile_fast.lib
 
 $(TOP)/stamps/2_1_floorplan: FORCE
 	$(call stamp,$@,flow/tess_top/floorplan.tcl $(STAGE_SCRIPTS) constraints/tess_top.func.sdc constraints/tess_common.sdc)
@@ -271,7 +277,7 @@ ci: ci-model ci-function ci-xcheck ci-place-tile ci-early
 # The tile's run stays in build/signoff/tess_tile, where the top's check of levels reads it. Use make -k to go on past
 # a failing level.
 SIGNOFF_RUN_JOBS := 8
-signoff-tile: $(TILE)/results/6_final.gds $(TILE_VIEWS)
+signoff-tile: $(TILE)/results/6_final.gds $(TILE_BUILT_VIEWS)
 	signoff run signoff/tess_tile.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff-top: $(TOP)/results/6_final.gds

@@ -3,7 +3,7 @@
 CHECKS := $(BUILD)/checks
 CHECK_TILE_DB ?= $(TILE)/db/6_final.odb
 CHECK_TOP_DB ?= $(TOP)/db/6_final.odb
-CHECK_TOP_LIBERTY := BLOCK_LIBERTY_SS=$(TILE)/views/tess_tile_slow.lib BLOCK_LIBERTY_FF=$(TILE)/views/tess_tile_fast.lib
+CHECK_TOP_LIBERTY := BLOCK_LIBERTY_SS=views/tess_tile_slow.lib BLOCK_LIBERTY_FF=views/tess_tile_fast.lib
 
 # Give the tile's stage slack the slow corner's SPEF
 # CHECK_TILE_PARASITICS=placement estimates parasitics instead, for a placed database. It is never taken by default.

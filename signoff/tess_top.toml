@@ -84,9 +84,9 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # hardened tile partition
 [[macro]]
 name = "tess_tile"
-lef = "build/tess_tile/views/tess_tile.lef"
+lef = "views/tess_tile.lef"
 gds = "build/tess_tile/results/6_final.gds"
-lib = { slow = "build/tess_tile/views/tess_tile_slow.lib", fast = "build/tess_tile/views/tess_tile_fast.lib", typical = "build/tess_tile/views/tess_tile_typical.lib" }
+lib = { slow = "views/tess_tile_slow.lib", fast = "views/tess_tile_fast.lib", typical = "views/tess_tile_typical.lib" }
 
 # scan added after synthesis
 [[inserted]]

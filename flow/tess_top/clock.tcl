@@ -1,5 +1,101 @@
 # Top steps ahead of the clock tree
 
+# Clone the broadcast table word for each tile column, in the north band above the column
+# Repair had buffered each bit into one tree across all 16 tiles, whose east-west branches ran along the channel
+# between the tile rows and, once that filled, through the tiles, where no east-west layer is free (run 12). A copy
+# above each column drives that column's two tiles, the north one across the band and the south one down M7.
+source flow/clone.tcl
+proc clone_broadcast_by_tile_column {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+    set flops [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^u_dispatch/broadcast\\\[}]
+    set copies 0
+    foreach name $flops {
+        set flop [$block findInst $name]
+        set net [[$flop findITerm QN] getNet]
+        lassign [sinks_through_buffers $net] leaves passed
+
+        # Group the tile pins by column and parity, other sinks staying with the original
+        set groups [dict create]
+        foreach leaf $leaves {
+            lassign $leaf iterm parity
+            set inst [$iterm getInst]
+            if {![regexp {^u_tile_([0-9]+)$} [$inst getName] -> tile]} {
+                dict lappend groups "keep $parity" $iterm
+                continue
+            }
+            dict lappend groups "[expr {$tile / 2}] $parity" $iterm
+        }
+        foreach leaf $leaves { [lindex $leaf 0] disconnect }
+        foreach inst $passed {
+            set driven [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$driven ne "NULL" && [llength [$driven getITerms]] == 0 && [llength [$driven getBTerms]] == 0} {
+                odb::dbNet_destroy $driven
+            }
+        }
+
+        # Give each column a copy above its north tile, with an inverter where the pins took the inverted value
+        set base [string map {\\ {} [ _ ] {}} [regsub {\$.*} $name {}]]
+        dict for {key members} $groups {
+            lassign $key column parity
+            if {$column eq "keep"} {
+                set source $net
+                if {$parity} {
+                    set flip [odb::dbInst_create $block $inverter "${base}_keep_inverter"]
+                    [$flip findITerm A] connect $net
+                    set source [odb::dbNet_create $block "[$net getName]_keep_inverted"]
+                    [$flip findITerm Y] connect $source
+                    place_at_centre $flip $members
+                }
+                foreach iterm $members { $iterm connect $source }
+                continue
+            }
+            set suffix [expr {$parity ? "${column}_inverted" : $column}]
+            set clone [odb::dbInst_create $block [$flop getMaster] "${base}_clone_$suffix"]
+            foreach pin {CLK D SE SI} {
+                set source [[$flop findITerm $pin] getNet]
+                if {$source ne "NULL"} { [$clone findITerm $pin] connect $source }
+            }
+            set clone_net [odb::dbNet_create $block "[$net getName]_clone_$suffix"]
+            [$clone findITerm QN] connect $clone_net
+            set north [[$block findInst u_tile_[expr {2 * $column}]] getBBox]
+            set x [expr {([$north xMin] + [$north xMax]) / 2}]
+            set y [expr {[$north yMax] + round(4.0 * $micron)}]
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            copy_scan_position $flop $clone
+            incr copies
+            if {$parity} {
+                set flip [odb::dbInst_create $block $inverter "${base}_clone_${column}_inverter"]
+                [$flip findITerm A] connect $clone_net
+                set clone_net [odb::dbNet_create $block "[$net getName]_clone_${column}_inverter"]
+                [$flip findITerm Y] connect $clone_net
+                $flip setLocation $x $y
+                $flip setPlacementStatus PLACED
+            }
+            foreach iterm $members { $iterm connect $clone_net }
+        }
+    }
+    puts "cloned [llength $flops] broadcast flops into $copies copies by tile column"
+}
+clone_broadcast_by_tile_column
+
+# Restitch the core chains by location, so that the copies join them
+dict for {clock ports} [chains_of_design $design] {
+    set pool {}
+    set heads {}
+    foreach index $ports {
+        set flops [chain_members $index]
+        lappend heads [[[lindex $flops 0] findITerm SI] getNet]
+        lappend pool {*}$flops
+    }
+    foreach index $ports head $heads flops [order_by_location $pool [llength $ports] y] {
+        stitch_chain $index $head $flops
+    }
+}
+
 # Rename the nets from the tiles to the top's flops that kept a scan output's name
 # Stitching moves each scan_out port onto the chain's last flop, and the net that it leaves behind keeps the port's
 # name, so write_verilog would give the port a second driver.

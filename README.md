@@ -76,6 +76,7 @@ database, and rebuilds a stage when the content of its inputs changes:
 | `route-tile`, `route-top` | clock tree, global and detailed route, filler, final database, netlist, SPEF and SDC |
 | `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
 | `views-tile` | the tile's LEF abstract and a Liberty view per corner, each corner in a session of its own |
+| `update-views` | copies those views into `views/`, which the top is built with and sign-off holds equal to them |
 | `signoff-tile`, `signoff-top` | a whole `signoff run` of the level |
 | `own-checks` | the project's own scripts on the final databases (below) |
 | `signoff` | all of the above from a clean checkout |
@@ -105,5 +106,7 @@ fails as it should). The top's targets wait for its routed database.
 | `constraints/` | SDC per level and mode |
 | `flow/`, `scripts/`, `Makefile` | synthesis settings, own flow stages and checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `views/` | the tile's hand-off views (LEF, Liberty per corner), written by `make views-tile update-views` |
+| `mk/` | make rules of the project's own scripts |
 | `doc/` | specification, interface and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
