@@ -67,3 +67,16 @@ overflow. The guide of ``column_reset_n[3]``, for one, climbs on M5 straight
 through tile 6, whose abstract blocks M5, instead of on M7 over it, while M7
 is 1.2% used. Why the router's layer assignment leaves M7 alone over the tiles
 is the open question for the next run, ahead of any change to the floorplan.
+
+A third trial cloned the broadcast table word once for each tile column, in
+the north band above the column, ahead of the tree, so that no bit's net runs
+east and west at the array's height. It did not reach global routing. The
+4,096 copies and their restitched chains left the tree with a hold WNS of
+−673.3 ps, and hold repair stopped at its limit::
+
+   after the tree: setup WNS -2227.6 ps, TNS -2593418.2 ps, hold WNS -673.3 ps
+   [INFO RSZ-0032] Inserted 16357 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The step was taken out again (commit after 4534acd) and its hold misses were
+not traced.
