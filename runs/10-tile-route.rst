@@ -58,3 +58,10 @@ read (patch ID and the zero field), under ``[[allow]]`` in
 ``signoff/tess_tile.toml``. The DRC deck ran on 36 of the die's 60 windows,
 and 13,800 markers in 15 rules that stock blocks break too were not judged, as
 the sign-off run notes.
+
+After the views were committed to ``views/`` with a line naming their
+generator, a second whole run with ``[[rebuilt]]`` on them and the recorded
+figures gave::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS tess_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults

@@ -27,7 +27,7 @@ miss is listed in `signoff/pending` with its figure.
 | the same after staging has filled, factor 17 | at least 15 | 15.47 | top bench `test=staging_conflict` |
 | first wave from an idle block | at most 27 cycles | 20 | top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
-| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners | runs/10 |
+| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10 |
 | tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
 | tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
 | tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
