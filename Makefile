@@ -110,7 +110,7 @@ report-tile: $(TILE)/reports/3_summary.txt
 LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
-	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2))
 
@@ -165,9 +165,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) SOURCE
 	TILE_VIEWS='$(abspath views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
 
 $(TOP)/stamps/1_synth: FORCE
-	$(call stamp,$@,$(TOP_SOURCES) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
+	$(call stamp,$@,$(TOP_SOURCES) $(TILE_VIEWS) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth $(TILE_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth
 	rm -rf $(TOP_RESULTS) $(TOP)/logs/asap7 $(TOP)/reports/asap7 $(TOP)/objects
 	@mkdir -p $(TOP)/logs
 	@echo "tess_top: synthesis"

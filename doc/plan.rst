@@ -226,8 +226,8 @@ patch table            top    a FIFO of 64 table words in two 64x256 SRAMs, with
                               ahead of the dispatcher and the bypass of R10
 dispatcher             top    loads one table word per patch into the broadcast register and
                               issues one wave per cycle, lane *l* getting triangle 16\ *i* + *l*
-broadcast              top    the table word register, cloned by the flow, and the per-lane valid
-                              and triangle registers
+broadcast              top    the table word register and the per-lane valid and triangle
+                              registers; the flow buffers each table bit once for each tile column
 tile                   tile   ring search, side and strip position, the three vertices, six
                               dividers, rounding and the record register
 staging write          top    records go from the tile pins straight into staging, wave *w* into bank
@@ -464,9 +464,18 @@ wire across the die to a tile in the east half.
 Soft placement blockages cover the channels between tile columns. The tiles
 block M1 to M6, so over the array only M7 is free and it runs north and south.
 A net between cells in two of these channels has no way east or west there.
-Global routing of the top still overflows inside the tiles with the blockages
-in place (run 12), so the array's routing resources are an open question of
-this plan.
+
+The table word therefore reaches each column from straight above. Before the
+tree, the flow (``flow/tess_top/broadcast.tcl``) gives every net that reaches
+tiles in more than one column a buffer for each column in the north band,
+above the column's pins; it drives the north-row pin below it and, on M7 over
+the north-row tile, the south-row pin. Only the trunks to these buffers run
+east and west, in the north band. Buffered from one point, as repair had done,
+the 512 bits ran along the channel between the rows and overflowed into the
+tiles (runs 12 and 13). The patch ID (bits 438:423) and the zero field
+(511:460) of the table word, which no tile reads, are tied low at the tiles'
+ports in the RTL, which leaves about 444 table bits a column for the M7 tracks
+over a north-row tile (about 491 after the straps and the 25% adjustment).
 
 Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
 M5 tracks meet, so the macros' pins land on the top's tracks. The first top

@@ -84,6 +84,7 @@ module tess_top
   logic                     take;
   logic                     credit_return;
   logic [TABLE_BITS-1:0]    broadcast;
+  logic [TABLE_BITS-1:0]    tile_table;
   logic [LANES-1:0]         lane_valid;
   logic [TRIANGLE_BITS-1:0] lane_triangle [LANES];
   logic                     issued;
@@ -224,6 +225,16 @@ module tess_top
     .staging_full  (staging_full)
   );
 
+  // table word as the tiles see it
+  // No tile reads the patch ID (bits 438:423) or the zero field (511:460), so those 68 bits are tied low here
+  // rather than routed to sixteen tiles.
+  assign tile_table = {
+    {(TABLE_BITS - TABLE_BASE_LSB - INDEX_BITS){1'b0}},
+    broadcast[TABLE_BASE_LSB +: INDEX_BITS],
+    {(TABLE_BASE_LSB - TABLE_ID_LSB){1'b0}},
+    broadcast[TABLE_ID_LSB-1:0]
+  };
+
   // tile array, tile j in column j / 2
   tess_tile u_tile_0 (
     .clk         (clk),
@@ -233,7 +244,7 @@ module tess_top
     .scan_out    (tile_scan_out[0*4 +: 4]),
     .in_valid    (lane_valid[0]),
     .in_triangle (lane_triangle[0]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[0])
   );
@@ -245,7 +256,7 @@ module tess_top
     .scan_out    (tile_scan_out[1*4 +: 4]),
     .in_valid    (lane_valid[1]),
     .in_triangle (lane_triangle[1]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[1])
   );
@@ -257,7 +268,7 @@ module tess_top
     .scan_out    (tile_scan_out[2*4 +: 4]),
     .in_valid    (lane_valid[2]),
     .in_triangle (lane_triangle[2]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[2])
   );
@@ -269,7 +280,7 @@ module tess_top
     .scan_out    (tile_scan_out[3*4 +: 4]),
     .in_valid    (lane_valid[3]),
     .in_triangle (lane_triangle[3]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[3])
   );
@@ -281,7 +292,7 @@ module tess_top
     .scan_out    (tile_scan_out[4*4 +: 4]),
     .in_valid    (lane_valid[4]),
     .in_triangle (lane_triangle[4]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[4])
   );
@@ -293,7 +304,7 @@ module tess_top
     .scan_out    (tile_scan_out[5*4 +: 4]),
     .in_valid    (lane_valid[5]),
     .in_triangle (lane_triangle[5]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[5])
   );
@@ -305,7 +316,7 @@ module tess_top
     .scan_out    (tile_scan_out[6*4 +: 4]),
     .in_valid    (lane_valid[6]),
     .in_triangle (lane_triangle[6]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[6])
   );
@@ -317,7 +328,7 @@ module tess_top
     .scan_out    (tile_scan_out[7*4 +: 4]),
     .in_valid    (lane_valid[7]),
     .in_triangle (lane_triangle[7]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[7])
   );
@@ -329,7 +340,7 @@ module tess_top
     .scan_out    (tile_scan_out[8*4 +: 4]),
     .in_valid    (lane_valid[8]),
     .in_triangle (lane_triangle[8]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[8])
   );
@@ -341,7 +352,7 @@ module tess_top
     .scan_out    (tile_scan_out[9*4 +: 4]),
     .in_valid    (lane_valid[9]),
     .in_triangle (lane_triangle[9]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[9])
   );
@@ -353,7 +364,7 @@ module tess_top
     .scan_out    (tile_scan_out[10*4 +: 4]),
     .in_valid    (lane_valid[10]),
     .in_triangle (lane_triangle[10]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[10])
   );
@@ -365,7 +376,7 @@ module tess_top
     .scan_out    (tile_scan_out[11*4 +: 4]),
     .in_valid    (lane_valid[11]),
     .in_triangle (lane_triangle[11]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[11])
   );
@@ -377,7 +388,7 @@ module tess_top
     .scan_out    (tile_scan_out[12*4 +: 4]),
     .in_valid    (lane_valid[12]),
     .in_triangle (lane_triangle[12]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[12])
   );
@@ -389,7 +400,7 @@ module tess_top
     .scan_out    (tile_scan_out[13*4 +: 4]),
     .in_valid    (lane_valid[13]),
     .in_triangle (lane_triangle[13]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[13])
   );
@@ -401,7 +412,7 @@ module tess_top
     .scan_out    (tile_scan_out[14*4 +: 4]),
     .in_valid    (lane_valid[14]),
     .in_triangle (lane_triangle[14]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[14])
   );
@@ -413,7 +424,7 @@ module tess_top
     .scan_out    (tile_scan_out[15*4 +: 4]),
     .in_valid    (lane_valid[15]),
     .in_triangle (lane_triangle[15]),
-    .in_table    (broadcast),
+    .in_table    (tile_table),
     .out_valid   (),
     .out_record  (record[15])
   );

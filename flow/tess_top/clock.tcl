@@ -13,6 +13,10 @@ foreach net [$block getNets] {
     puts "renamed net $name to scan_segment_$chain"
 }
 
+# Drive each broadcast bit's tiles from a buffer above their column (flow/tess_top/broadcast.tcl)
+source flow/tess_top/broadcast.tcl
+distribute_by_tile_column
+
 # Take the SRAMs' clock pins off their nets, so that the tree builder does not put them on its macro tree
 # The builder clocks its macro tree for the tiles' insertion delay, which would leave the SRAMs far ahead of
 # the registers. Each SRAM gets its own delay after the tree instead.
