@@ -474,8 +474,11 @@ east and west, in the north band. Buffered from one point, as repair had done,
 the 512 bits ran along the channel between the rows and overflowed into the
 tiles (runs 12 and 13). The patch ID (bits 438:423) and the zero field
 (511:460) of the table word, which no tile reads, are tied low at the tiles'
-ports in the RTL, which leaves about 444 table bits a column for the M7 tracks
-over a north-row tile (about 491 after the straps and the 25% adjustment).
+ports in the RTL, which leaves 444 table bits a column for the M7 tracks over
+a north-row tile (about 491 after the straps and the 25% adjustment). The
+global router gives its top routing layer the obstruction of a macro whose
+obstructions end right under it, so the top's global route names M8 as its
+top layer with no capacity, which keeps M7 open over the tiles (run 14).
 
 Macro origins sit on a 0.432 x 2.16 um grid, where sites, rows and the M4 and
 M5 tracks meet, so the macros' pins land on the top's tracks. The first top

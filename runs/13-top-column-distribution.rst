@@ -54,7 +54,10 @@ left is vertical, inside the north-row tiles (14,292 of the congestion
 report's overflow lies at least 2 um inside a tile, on 14,271 of it the column
 nets). M7 over a tile has about 718 tracks, of which the supply straps take
 about 9% and the 25% adjustment a quarter of the rest: about 491, against the
-512 table bits and about 20 more inputs of the south-row tile below.
+512 table bits and about 20 more inputs of the south-row tile below. That
+count was the reasoning for change 2; run 14 found that the global router gave
+M7 over the tiles no capacity at all in these trials, so the routes that
+converged below went down the column channels.
 
 Change 2: the unread table bits tied low at the tiles
 -----------------------------------------------------
@@ -77,8 +80,12 @@ M7 adjustment                       result
 ==================================  ==================================
 0.15                                no overflow after 18 iterations
                                     (25 min, 2,097,063 um)
-0.25 (the flow's setting)           see below
+0.25 (the flow's setting)           no overflow after 19 iterations
+                                    (M7 4.15% used)
 ==================================  ==================================
+
+The flow's settings therefore stand, and the flow was run with both changes
+from synthesis (runs/14).
 
 A third trial, M7 at 0.10 without the cut, was stopped at iteration 13 to
 free its threads, without a result.

@@ -12,12 +12,15 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 ![routed tile, run 10](runs/10-tile-route.png)
 
 The design is not signed off. The tile is routed to GDS and gives SIGNOFF
-PASS in both modes at 938 ps (run 10). The top is placed with the routed
-tile's views and has its clock tree (run 11), but its global routing does not
-converge: with only M7 free over the tiles, which runs north and south, nets
-that must cross the tile array from east to west overflow inside the tiles
-(run 12). The top has no routed database, GDS or sign-off run yet. Every known
-miss is listed in `signoff/pending` with its figure.
+PASS in both modes at 938 ps (run 10). The top is built from synthesis with
+the routed tile's views through its clock tree (run 14), but has no routed
+database, GDS or sign-off run yet. Its global routing overflowed inside the
+tile array for two reasons, both traced: repair had buffered each table bit
+from one point along the channel between the rows (now one buffer a tile
+column, and the 68 table bits that no tile reads tied low at the tiles, run
+13), and the global router blocked M7 over the tiles because M7 was its top
+layer (now M8 is named, with no capacity, run 14). Every known miss is listed
+in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -37,10 +40,11 @@ miss is listed in `signoff/pending` with its figure.
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | SRAMs 570 to 688 ps against 582, tile pins 404 to 455 ps against 414 | runs/11 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 | runs/14 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing overflows | runs/12 |
+| top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing not yet converged | runs/14 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
