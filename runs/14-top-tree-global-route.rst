@@ -80,4 +80,14 @@ chains at the west-edge clock pins (``clknet_leaf_*``, ``delaynet_*``).
 The change is in the script that both levels share, so the tile's late stages
 are stamped anew and rerun; for the tile the script does the same as before.
 
-PLACEHOLDER2
+The flow's global route with this change, on the same tree database
+(``make BUILD=<side folder> .../5_1_grt.odb``), converged: no overflow on any
+layer after 23 min 40 s, 2,152,061 um on 61,214 nets, M7 3.90% used::
+
+   Total   29343036   3518697   11.99%   0 / 0 / 0
+   global route: setup WNS -623.9 ps, TNS -2145317.9 ps, hold WNS -328.6 ps
+
+Those slacks are the flow mode's with global-route parasitics (``scan_en``
+free). The stage's repair after routing was still running when the session's
+runs were stopped, so no ``5_1_grt.odb`` was saved; the next run starts from
+the tree database again.

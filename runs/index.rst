@@ -8,8 +8,8 @@ run (hold at the fast corner), and run 11 the hold after the tree in the flow
 mode. Overflow is global routing's total. Run 13: [1] the worst path into a
 tile's table pin, placed, ideal clocks; [2] a trial global route of the placed
 top, before the tree. Run 14: the functional mode after the tree with
-placement parasitics, hold the worse of the two corners; [3] two congestion iterations
-with M8 named as the top layer.
+placement parasitics, hold the worse of the two corners; [3] the flow's global route with M8 named as
+the top layer (3,697 with two congestion iterations).
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -27,5 +27,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 11    top        clock tree      —           —              −127.6    —          —    —               ``11-top-clock-tree.rst``
 12    top        global route    −197.8      −26,687        +11.1     130,352    —    6,705.3 cells   ``12-top-global-route.rst``
 13    top        global route    +347.3 [1]  —              —         0 [2]      —    —               ``13-top-column-distribution.rst``
-14    top        global route    −356.6      −114,015       −22.8     3,697 [3]  —    —               ``14-top-tree-global-route.rst``
+14    top        global route    −356.6      −114,015       −22.8     0 [3]      —    —               ``14-top-tree-global-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

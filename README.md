@@ -19,7 +19,9 @@ tile array for two reasons, both traced: repair had buffered each table bit
 from one point along the channel between the rows (now one buffer a tile
 column, and the 68 table bits that no tile reads tied low at the tiles, run
 13), and the global router blocked M7 over the tiles because M7 was its top
-layer (now M8 is named, with no capacity, run 14). Every known miss is listed
+layer (now M8 is named, with no capacity, run 14). With both, the top's
+global route converges with no overflow (run 14); its repair, detailed
+routing and sign-off are still to run. Every known miss is listed
 in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -44,7 +46,7 @@ in `signoff/pending` with its figure.
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing not yet converged | runs/14 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing converges with no overflow; repair, detailed routing and later not run | runs/14 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
