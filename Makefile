@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 SHELL := /bin/bash
 BUILD := build
+# Thread counts are pinned so that a stage repeats exactly; the top's late stages run on eight threads
 THREADS := 4
+TOP_LATE_THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
 # Source lists come from the design files
@@ -43,12 +45,13 @@ define stamp
 endef
 
 # Run one openroad stage with its log
-# $(1) level, $(2) script, $(3) input database, $(4) output database, $(5) log name, $(6) more environment
+# $(1) level, $(2) script, $(3) input database, $(4) output database, $(5) log name, $(6) more environment,
+# $(7) thread count when not THREADS
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(5)"
 	@DESIGN=$(1) SDC=constraints/$(1).func.sdc STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) REPORTS=$(BUILD)/$(1)/reports $(6) \
-		$(OPENROAD) $(2) > $(BUILD)/$(1)/logs/$(5).log 2>&1 \
+		openroad -no_init -threads $(or $(7),$(THREADS)) -exit $(2) > $(BUILD)/$(1)/logs/$(5).log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/logs/$(5).log; echo "$(1): $(5) failed, see $(BUILD)/$(1)/logs/$(5).log"; exit 1; }
 endef
 
@@ -106,34 +109,34 @@ report-tile: $(TILE)/reports/3_summary.txt
 	@cat $<
 
 # Clock tree, routing and final outputs of a level
-# $(1) level, $(2) more environment
+# $(1) level, $(2) more environment, $(3) the level's ORFS call, $(4) thread count
 LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
 	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
-	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2))
+	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/5_1_grt: FORCE
-	$$(call stamp,$$@,flow/global_route.tcl $(LATE_SCRIPTS))
+	$$(call stamp,$$@,flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_1_grt.odb: $(BUILD)/$(1)/stamps/5_1_grt $(BUILD)/$(1)/db/4_cts.odb
-	$$(call run_stage,$(1),flow/global_route.tcl,$(BUILD)/$(1)/db/4_cts.odb,$$@,5_1_grt,$(2))
+	$$(call run_stage,$(1),flow/global_route.tcl,$(BUILD)/$(1)/db/4_cts.odb,$$@,5_1_grt,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/5_2_route: FORCE
 	$$(call stamp,$$@,flow/detail_route.tcl $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/5_1_grt.odb
-	$$(call run_stage,$(1),flow/detail_route.tcl,$(BUILD)/$(1)/db/5_1_grt.odb,$$@,5_2_route,$(2))
+	$$(call run_stage,$(1),flow/detail_route.tcl,$(BUILD)/$(1)/db/5_1_grt.odb,$$@,5_2_route,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/5_3_fill: FORCE
 	$$(call stamp,$$@,flow/fill.tcl $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(BUILD)/$(1)/db/5_2_route.odb
-	$$(call run_stage,$(1),flow/fill.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2))
+	$$(call run_stage,$(1),flow/fill.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/6_final: FORCE
 	$$(call stamp,$$@,flow/final.tcl $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/6_final.odb $(BUILD)/$(1)/results/6_final.spef &: $(BUILD)/$(1)/stamps/6_final $(BUILD)/$(1)/db/5_3_fill.odb
 	$$(call run_stage,$(1),flow/final.tcl,$(BUILD)/$(1)/db/5_3_fill.odb,$(BUILD)/$(1)/db/6_final.odb,6_final,$(2) \
-		RESULTS=$(BUILD)/$(1)/results FINAL_DEF=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.def)
+		RESULTS=$(BUILD)/$(1)/results FINAL_DEF=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.def,$(4))
 
 # Stream the GDS with the platform's KLayout merge
 $(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/db/6_final.odb
@@ -217,7 +220,7 @@ report-top: $(TOP)/reports/3_summary.txt
 
 # Late stages of both levels
 $(eval $(call late_stages,tess_tile,,TILE_ORFS))
-$(eval $(call late_stages,tess_top,$(TOP_LIBERTY),TOP_ORFS))
+$(eval $(call late_stages,tess_top,$(TOP_LIBERTY),TOP_ORFS,$(TOP_LATE_THREADS)))
 $(TOP)/results/6_final.gds: $(TILE)/results/6_final.gds
 
 route-tile: $(TILE)/db/6_final.odb

@@ -11,16 +11,10 @@ set top_layer [expr {$design eq "tess_top" ? "M7" : "M6"}]
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
 
-# Let the top's signals over the tiles onto M7 in global routing
-# The global router gives the top routing layer its lower neighbour's macro obstruction when a macro's obstructions
-# end right under it (extendObstructions), so with M7 as the top layer it left M7 over the tiles, whose abstract
-# blocks M1 to M6, with no capacity, and the array overflowed (runs/14). Naming M8 as the top layer, with all of its
-# capacity taken away, keeps M7 open over the tiles and still routes no signal above M7. The detailed router reads
-# the M2 to M7 range again from limit_routing_layers.
-if {$design eq "tess_top"} {
-    set_routing_layers -signal M2-M8 -clock M4-M8
-    set_global_routing_layer_adjustment M8 1.0
-}
+# A level's own global-route settings, read after the shared ones (flow/tess_top/global_route.tcl)
+# A level may turn the hold repair below off, with its reason, by setting repair_hold to 0.
+set repair_hold 1
+if {[file exists flow/$design/global_route.tcl]} { source flow/$design/global_route.tcl }
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
@@ -29,7 +23,11 @@ estimate_parasitics -global_routing
 report_stage_slack "global route"
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 85
-repair_timing -hold -hold_margin 10 -max_utilization 85
+if {$repair_hold} {
+    repair_timing -hold -hold_margin 10 -max_utilization 85
+} else {
+    puts "hold repair left out at this level"
+}
 
 # Legalize the repair and route its nets again
 global_route -start_incremental

@@ -1,0 +1,17 @@
+# The top's global-route settings, read by flow/global_route.tcl after the shared ones
+
+# Let the top's signals over the tiles onto M7 in global routing
+# The global router gives the top routing layer its lower neighbour's macro obstruction when a macro's obstructions
+# end right under it (extendObstructions), so with M7 as the top layer it left M7 over the tiles, whose abstract
+# blocks M1 to M6, with no capacity, and the array overflowed (runs/14). Naming M8 as the top layer, with all of its
+# capacity taken away, keeps M7 open over the tiles and still routes no signal above M7. The detailed router reads
+# the M2 to M7 range again from limit_routing_layers.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
+
+# Leave the top's hold misses to the clock tree, not to buffers
+# With global-route parasitics the tree database's clock pins arrive up to several hundred picoseconds away from the
+# arrivals that the tree step balanced with placement estimates, so hold fails on every input of the late SRAMs
+# (8,080 endpoints, worst -328.6 ps at u_stage_a_0/u_macro/ce_in, runs/15). Buffering those paths would fill the
+# channels to cover a clock error, and sign-off lists the misses as they stand until the tree is built again.
+set repair_hold 0
