@@ -12,8 +12,8 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
 
 # A level's own global-route settings, read after the shared ones (flow/tess_top/global_route.tcl)
-# A level may turn the hold repair below off, with its reason, by setting repair_hold to 0.
-set repair_hold 1
+# A level may leave repair steps below out, with its reason, by narrowing repair_steps.
+set repair_steps {design setup hold}
 if {[file exists flow/$design/global_route.tcl]} { source flow/$design/global_route.tcl }
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
@@ -21,18 +21,17 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_con
 # Repair with global-route parasitics
 estimate_parasitics -global_routing
 report_stage_slack "global route"
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 85
-if {$repair_hold} {
-    repair_timing -hold -hold_margin 10 -max_utilization 85
-} else {
-    puts "hold repair left out at this level"
-}
+if {"design" in $repair_steps} { repair_design }
+if {"setup" in $repair_steps} { repair_timing -setup -repair_tns 100 -max_utilization 85 }
+if {"hold" in $repair_steps} { repair_timing -hold -hold_margin 10 -max_utilization 85 }
+if {[llength $repair_steps] < 3} { puts "repair steps at this level: [join $repair_steps {, }]" }
 
 # Legalize the repair and route its nets again
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+if {[llength $repair_steps]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+}
 
 check_placement
 

@@ -9,9 +9,11 @@
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 
-# Leave the top's hold misses to the clock tree, not to buffers
+# Leave the top's repair to the next build of its tree
 # With global-route parasitics the tree database's clock pins arrive up to several hundred picoseconds away from the
 # arrivals that the tree step balanced with placement estimates, so hold fails on every input of the late SRAMs
-# (8,080 endpoints, worst -328.6 ps at u_stage_a_0/u_macro/ce_in, runs/15). Buffering those paths would fill the
-# channels to cover a clock error, and sign-off lists the misses as they stand until the tree is built again.
-set repair_hold 0
+# (8,080 endpoints, worst -328.6 ps at u_stage_a_0/u_macro/ce_in), and setup repair chases the flow mode's scan_en
+# paths (-623.9 ps) and the same clock error. After the repair that was tried, 386 slew buffers and 83 setup
+# buffers, the incremental global route ended with congestion after 50 minutes (runs/15). The routed database
+# goes to sign-off unrepaired, which lists every miss as it stands, until the tree is built again.
+set repair_steps {}
