@@ -12,17 +12,20 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 ![routed tile, run 10](runs/10-tile-route.png)
 
 The design is not signed off. The tile is routed to GDS and gives SIGNOFF
-PASS in both modes at 938 ps (run 10). The top is built from synthesis with
-the routed tile's views through its clock tree (run 14), but has no routed
-database, GDS or sign-off run yet. Its global routing overflowed inside the
-tile array for two reasons, both traced: repair had buffered each table bit
-from one point along the channel between the rows (now one buffer a tile
-column, and the 68 table bits that no tile reads tied low at the tiles, run
-13), and the global router blocked M7 over the tiles because M7 was its top
-layer (now M8 is named, with no capacity, run 14). With both, the top's
-global route converges with no overflow (run 14); its repair, detailed
-routing and sign-off are still to run. Every known miss is listed
-in `signoff/pending` with its figure.
+PASS in both modes at 938 ps (run 10, repeated after its rebuilds in run 15
+with the same figures). The top is built from synthesis with the routed
+tile's views through its clock tree and global route (runs 14 and 15), with
+no overflow, but has no detailed route, GDS or sign-off run yet. Run 15 found
+that the top's tree, balanced with placement parasitics, does not hold with
+global-route parasitics: its clock pins move by up to about 300 ps, because
+the trunk's nets are routed two to three times their estimated length and
+some clock wire runs on M2 and M3, while the estimate counts a Steiner tree
+on M5. Hold then fails on every input of the
+late SRAMs (worst -328.6 ps) and setup on paths whose launch clock comes
+250 ps after its capture (-421.4 ps). The top's global-route stage leaves its
+repair out until the tree is built again; a first detailed route of that
+database was started and stopped before it ended (run 15). Every known miss
+is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,7 +35,7 @@ in `signoff/pending` with its figure.
 | the same after staging has filled, factor 17 | at least 15 | 15.47 | top bench `test=staging_conflict` |
 | first wave from an idle block | at most 27 cycles | 20 | top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
-| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10 |
+| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15 |
 | tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
 | tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
 | tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
@@ -42,11 +45,12 @@ in `signoff/pending` with its figure.
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 | runs/14 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | placement parasitics: staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 (runs/14); global-route parasitics: SRAM clock pin of `u_stage_a_0` 942 ps at the fast corner, registers up to 250 ps apart (runs/15) | runs/14, runs/15 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global routing converges with no overflow; repair, detailed routing and later not run | runs/14 |
+| top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global route with no overflow; detailed routing started and stopped (17,972 violations after its first pass) | runs/15 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -98,8 +102,9 @@ target that feeds it a bad input and expects it to fail.
 | outline, utilization, channels, pins, chains | `check-floorplan-tile-final`, `check-floorplan-top-final` | `check-floorplan-bad` |
 | flat timing of both levels in OpenSTA | `flat-timing` | `flat-timing-bad` |
 
-Run so far: all of them on the tile (pass) and every bad-input target (each
-fails as it should). The top's targets wait for its routed database.
+Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
+run 15) and every bad-input target (each fails as it should, in earlier
+sessions). The top's targets wait for its routed database.
 
 ## Layout of the repository
 
