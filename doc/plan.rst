@@ -515,8 +515,8 @@ Delays are chains of ``BUFx4`` of about 25 ps each, added in rounds, so a pin
 ends within about half a buffer of its target or later.
 
 These steps measure with placement parasitics, and at the top those do not
-hold: with global-route parasitics the top's clock pins move by up to about
-300 ps, because the trunk's nets route two to three times their half
+hold: with global-route parasitics the top's clock pins move later by up to
+375 ps, because the trunk's nets route two to three times their half
 perimeter and some clock wire runs on M2 and M3 (run 15). The top's tree is to
 be balanced again against global-route parasitics of its clock nets before
 the top is repaired and routed; until then the top's global-route stage

@@ -56,6 +56,19 @@ committed) in func mode at the slow corner, the tree step had left::
    tile clock pins    16 pins, mean 435.3 ps, 400.9 to 467.1 ps
    SRAM clock pins    18 pins, mean 586.3 ps, 517.2 to 696.5 ps
 
+The same script on the saved ``5_1_grt.odb``, with
+``estimate_parasitics -global_routing`` (which reads the routes saved in the
+database: its func-mode WNS, -421.4 ps setup and -328.6 ps hold, equal those
+of the session that routed it)::
+
+   clk registers   8,859 pins, mean 696.7 ps, 574.0 to 906.3 ps
+   tile clock pins    16 pins, mean 622.4 ps, 479.6 to 777.6 ps
+   SRAM clock pins    18 pins, mean 821.7 ps, 603.0 to 1072.0 ps
+
+The tile pins move 187 ps later on average and up to 310 ps; with the tile's
+204.8 ps insertion delay, the tiles' registers see the edge at up to 982 ps
+against the top registers' mean of 696.7 ps. The SRAMs move up to 375 ps.
+
 Cause, as far as it was traced: the tree step (``flow/cts.tcl``,
 ``flow/tess_top/clock.tcl``) balances the tile pins, SRAM taps and registers
 with placement parasitics, which estimate each clock net as a Steiner tree on
@@ -76,8 +89,13 @@ Beyond two M2 or M3 guides a pin, the sink nets (``clknet_*leaf*``) hold
 46 and 36 ohm/um against M5's 19. In the OpenROAD pull request that added the
 global router's ``-clock`` layer range ("grt: layer restrictions"), the range
 is given only to clock nets that reach no leaf sink, as far as its diff shows;
-that was read, not tested on the installed version. Not measured: how the 300
-ps splits between detour and layer.
+a script (not committed) then tried it on the installed version with the
+tile's tree database: a global route with two congestion iterations and
+``set_routing_layers -signal M2-M6 -clock M5-M6`` left 287 of the tile's 322
+sink nets (``clknet_*leaf*``) and 51 of its 92 other clock nets with no M5 or
+M6 guide at all. The ``-clock`` range therefore does not hold the nets that
+reach sinks, and at the top those take the signal range, M2 to M8. Not
+measured: how the move splits between detour and layer.
 
 The repair that was tried
 -------------------------
@@ -114,8 +132,10 @@ Next
 - Build the top's tree again so that it holds with routed parasitics: measure
   the arrivals for the delay chains and SRAM taps with global-route
   parasitics of the clock nets rather than placement estimates, and keep the
-  trunk's buffers where its wires can run straight. Check on the installed
-  version which clock nets the ``-clock`` layer range reaches.
+  trunk's buffers where its wires can run straight (the designed trunk and
+  H-tree of ``top-clock-trunk``). The sink nets need their layers by another
+  means than ``set_routing_layers -clock``, or an estimate that counts M2 and
+  M3.
 - Then repair at global route again, and route.
 
 Not run in this session: detailed routing to its end, fill, the final

@@ -17,7 +17,7 @@ with the same figures). The top is built from synthesis with the routed
 tile's views through its clock tree and global route (runs 14 and 15), with
 no overflow, but has no detailed route, GDS or sign-off run yet. Run 15 found
 that the top's tree, balanced with placement parasitics, does not hold with
-global-route parasitics: its clock pins move by up to about 300 ps, because
+global-route parasitics: its clock pins move later by up to 375 ps (tile pins by 187 ps on average), because
 the trunk's nets are routed two to three times their estimated length and
 some clock wire runs on M2 and M3, while the estimate counts a Steiner tree
 on M5. Hold then fails on every input of the
@@ -45,7 +45,7 @@ is listed in `signoff/pending` with its figure.
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | placement parasitics: staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 (runs/14); global-route parasitics: SRAM clock pin of `u_stage_a_0` 942 ps at the fast corner, registers up to 250 ps apart (runs/15) | runs/14, runs/15 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | placement parasitics: staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 (runs/14); global-route parasitics: registers 574 to 906 ps, tile pins 480 to 778 ps, SRAMs 603 to 1,072 ps (runs/15) | runs/14, runs/15 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
