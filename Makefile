@@ -37,11 +37,13 @@ all: report-tile report-top
 
 # Rewrite a stage's stamp only when the content of its inputs changes
 # A checkout is laid anew every session while build/ survives, so dates of source files say nothing.
+# Each make writes its own temporary file (named by the make's process id), so that two makes of one level side by
+# side can't touch an unchanged stamp and restart the stages after it.
 # $(1) stamp, $(2) input files, $(3) settings that also count
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; for file in $(2); do echo "$$file"; cat "$$file"; done; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "stamp $(notdir $(1)): inputs changed"; fi
+	@{ echo '$(3)'; for file in $(2); do echo "$$file"; cat "$$file"; done; } | sha256sum > $(1).new.$$PPID
+	@if cmp -s $(1).new.$$PPID $(1); then rm -f $(1).new.$$PPID; else mv $(1).new.$$PPID $(1); echo "stamp $(notdir $(1)): inputs changed"; fi
 endef
 
 # Run one openroad stage with its log

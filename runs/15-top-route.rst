@@ -124,7 +124,18 @@ The route without repair
    repair steps at this level:
    repaired at global route: setup WNS -623.9 ps, TNS -2145317.9 ps, hold WNS -328.6 ps
 
-Detailed routing (eight threads, up to 64 iterations) started at once.
+Detailed routing (eight threads, up to 64 iterations) converged with no
+violation after eight optimization iterations, in 1 h 26 min 37 s (peak
+memory 34.0 GB)::
+
+   violations after each iteration: 17972 3633 2652 230 43 8 2 1 0
+   Total wire length = 2005339 um.   Total number of vias = 646015.
+   M2 252472  M3 699066  M4 380713  M5 411077  M6 166341  M7 95668 um
+   [INFO ANT-0002] Found 0 net violations.
+
+So the floorplan, the column distribution of the table word and the M8 setting
+of run 14 route cleanly, and detailed routing of the top takes about an hour
+and a half on eight threads.
 
 Next
 ----
@@ -138,6 +149,41 @@ Next
   M3.
 - Then repair at global route again, and route.
 
-Not run in this session: detailed routing to its end, fill, the final
-database, the top's GDS, its sign-off run and its own scripts. Detailed
-routing was stopped so that the session could land.
+Final database
+--------------
+
+Fill and the final stage then ran (``6_final.odb``, netlist, SPEF, SDC). The
+final stage's timing with its own extraction, in the sign-off constraints::
+
+   extracted: setup WNS -504.0 ps, TNS -117471.2 ps, hold WNS -228.0 ps
+   setup: u_dispatch/base[6] -> u_dispatch/lane_triangle[11]      -504.0 ps
+   hold:  u_dispatch/lane_triangle[107] -> u_tile_7 (tile pin)    -228.0 ps
+   hold:  u_staging/line_wave[1][30] -> u_stage_b_3/u_macro       -180.1 ps
+   max slew: 365 pins over 320 ps, worst wire40259/A 913.0 ps
+
+Those figures are not whole: reading the SPEF back, OpenSTA gave more than
+1,000 ``STA-1652`` warnings ("pin axi_clock_delay_0:12 not found", and the
+same for ``u_table_hi_clock_tap`` and ``broadcast_*_column_*``). The tree and
+distribution scripts give each buffer's output net the buffer's own name, so a
+node ``name:12`` of such a net reads as pin 12 of the instance, and those
+nodes' parasitics are dropped.
+
+The project's own scripts on the final database:
+
+- ``make check-route-top``: CHECK PASS (register fanout, clones on chains,
+  SLVT share).
+- ``make check-floorplan-top-final``: die aspect 1.596:1 passes and the pins
+  pass; two channels fail, ``u_tile_9`` to ``u_tile_11`` and ``u_tile_8`` to
+  ``u_tile_10`` at 12.366 um against 12 um. The run was stopped in its macro
+  section so that the session could land; its later sections did not run.
+
+A ``make gds-top`` and a ``make image-top-final`` started side by side raced
+on the shared stamp files: both rewrote unchanged stamps, and the top's
+floorplan to tap-cell stages ran again before the runs were stopped. The
+rebuilt databases were equal byte for byte to the earlier ones, and their
+dates were set back. ``Makefile`` now writes each make's temporary stamp under
+its own name, so that an unchanged stamp is never touched.
+
+Not run in this session: the top's GDS, its sign-off run, ``scan-top``,
+``xcheck-top-netlist`` and flat timing. The routed database is kept in the
+build folder; the tree is to be built again before the top's sign-off counts.

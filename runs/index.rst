@@ -9,8 +9,9 @@ mode. Overflow is global routing's total. Run 13: [1] the worst path into a
 tile's table pin, placed, ideal clocks; [2] a trial global route of the placed
 top, before the tree. Run 14: the functional mode after the tree with
 placement parasitics, hold the worse of the two corners; [3] the flow's global route with M8 named as
-the top layer (3,697 with two congestion iterations). Run 15: the functional
-mode with global-route parasitics and no repair, hold at the fast corner.
+the top layer (3,697 with two congestion iterations). Run 15: the unrepaired
+routed top, final stage's extraction (not whole, see the record), hold at the
+fast corner; DRC is detailed routing's count.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -29,5 +30,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 12    top        global route    −197.8      −26,687        +11.1     130,352    —    6,705.3 cells   ``12-top-global-route.rst``
 13    top        global route    +347.3 [1]  —              —         0 [2]      —    —               ``13-top-column-distribution.rst``
 14    top        global route    −356.6      −114,015       −22.8     0 [3]      —    —               ``14-top-tree-global-route.rst``
-15    top        global route    −421.4      −126,920       −328.6    0          —    —               ``15-top-route.rst``
+15    top        route           −504.0      −117,471       −228.0    0          0    —               ``15-top-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

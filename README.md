@@ -23,8 +23,11 @@ some clock wire runs on M2 and M3, while the estimate counts a Steiner tree
 on M5. Hold then fails on every input of the
 late SRAMs (worst -328.6 ps) and setup on paths whose launch clock comes
 250 ps after its capture (-421.4 ps). The top's global-route stage leaves its
-repair out until the tree is built again; a first detailed route of that
-database was started and stopped before it ended (run 15). Every known miss
+repair out until the tree is built again; that database routed with no
+detailed-routing violation in 1 h 27 min on eight threads, and its final
+database has setup WNS -504.0 ps and hold WNS -228.0 ps, figures that are not
+whole because reading its SPEF back drops the nodes of nets named like an
+instance (run 15). The top has no GDS or sign-off run yet. Every known miss
 is listed in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -50,7 +53,7 @@ is listed in `signoff/pending` with its figure.
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached: global route with no overflow; detailed routing started and stopped (17,972 violations after its first pass) | runs/15 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached: routed without repair, no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps (not whole, SPEF names); no GDS or sign-off run | runs/15 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -104,7 +107,9 @@ target that feeds it a bad input and expects it to fail.
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 run 15) and every bad-input target (each fails as it should, in earlier
-sessions). The top's targets wait for its routed database.
+sessions). On the unrepaired routed top (run 15): `check-route-top` passes,
+`check-floorplan-top-final` fails on two 12.366 um channels and was stopped
+before its later sections; the top's other targets are not run yet.
 
 ## Layout of the repository
 
