@@ -79,7 +79,9 @@ proc distribute_by_tile_column {} {
         # One buffer a column, above the mean of its pins
         set name [string map {\\ {} [ _ ] {} / _} [$net getName]]
         dict for {column members} $groups {
-            set buffer [odb::dbInst_create $block $master "${name}_column_$column"]
+            # The buffer and its net take different names: a netlist may not give an instance and a net one name,
+            # and a SPEF reader takes such a net's nodes for the instance's pins.
+            set buffer [odb::dbInst_create $block $master "${name}_column_${column}_buffer"]
             set column_net [odb::dbNet_create $block "${name}_column_$column"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $column_net

@@ -56,6 +56,8 @@ proc tile_insertion {} {
 }
 
 # Put a chain of delay buffers in front of an instance's clock pin, beside the pin
+# Each buffer's output net takes the buffer's name with _out, since a net named as an instance is illegal in the
+# netlist and its SPEF nodes read as that instance's pins.
 proc delay_clock_pin {inst pin count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -74,7 +76,7 @@ proc delay_clock_pin {inst pin count} {
         set index [incr ::clock_delay_count]
         set source [$iterm getNet]
         set buffer [odb::dbInst_create $block $master "${base}_clock_delay_$index"]
-        set net [odb::dbNet_create $block "${base}_clock_delay_$index"]
+        set net [odb::dbNet_create $block "${base}_clock_delay_${index}_out"]
         $net setSigType CLOCK
         $iterm disconnect
         [$buffer findITerm A] connect $source
@@ -92,7 +94,7 @@ proc tap_clock {inst tap} {
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
     set buffer [odb::dbInst_create $block $master "${base}_clock_tap"]
-    set net [odb::dbNet_create $block "${base}_clock_tap"]
+    set net [odb::dbNet_create $block "${base}_clock_tap_out"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$tap getNet]
     [$buffer findITerm Y] connect $net
@@ -184,7 +186,7 @@ proc balance_axi_clock {} {
         for {set step 0} {$step < $wanted} {incr step} {
             set root [$port getNet]
             set buffer [odb::dbInst_create $block $master "axi_clock_delay_$count"]
-            set tree [odb::dbNet_create $block "axi_clock_delay_$count"]
+            set tree [odb::dbNet_create $block "axi_clock_delay_${count}_out"]
             $tree setSigType CLOCK
             foreach iterm [$root getITerms] {
                 $iterm disconnect

@@ -81,10 +81,14 @@ proc place_block {name x y orientation halo} {
 set array_left [expr {$margin + ($core_width - $array_width) / 2}]
 set south_row [expr {$margin + $south_band + $channel}]
 set north_row [expr {$south_row + $tile_height + $channel}]
+# The column pitch is snapped to the 0.432 um grid once, so that every channel between columns has the same width
+# (11.934 um). Snapping each origin alone left some channels a grid step wider than the 12 um limit.
+set column_pitch [snap [expr {$tile_width + $channel}] 0.432]
+set array_origin [snap $array_left 0.432]
 for {set tile 0} {$tile < 16} {incr tile} {
     set column [expr {$tile / 2}]
     set row [expr {$tile % 2 ? $south_row : $north_row}]
-    place_block u_tile_$tile [expr {$array_left + $column * ($tile_width + $channel)}] $row R0 1.0
+    place_block u_tile_$tile [expr {$array_origin + $column * $column_pitch}] $row R0 1.0
 }
 
 # Keep the placer out of the channels between tile columns
