@@ -572,3 +572,19 @@ tile port                           budget      reason
                                                 less the 50 ps by which the SRAM clocks are tapped
                                                 early, with 7 ps for skew between tile pins
 ==================================  ==========  ==================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d4b16c9``: the files under ``rtl/`` as they
+stand there are the design that the layouts implement. The last change before
+the freeze took the tile's two immediate assertions (the ring search's
+overflow and the coordinate range) out of ``rtl/tess_tile.sv``, because they
+fired from the random starts of sign-off's gate-level simulation before reset
+had acted; the benches compare every record with the model, and the search's
+overflow flag is left unread. The synthesized tile was unchanged by it (its
+``1_synth.odb`` byte-equal, the netlist differing only in source-line
+attributes), and the tile's rebuilt views were byte-equal to the committed ones.
+
+A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message.
