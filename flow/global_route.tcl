@@ -12,11 +12,15 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_global_routing_layer_adjustment M2 0.5
 
 # A level's own global-route settings, read after the shared ones (flow/tess_top/global_route.tcl)
-# A level may leave repair steps below out, with its reason, by narrowing repair_steps.
+# A level may leave repair steps below out, with its reason, by narrowing repair_steps. It may also cap the
+# congestion iterations and hand what overflow is left to the detailed router, with its reason.
 set repair_steps {design setup hold}
+set congestion_iterations 100
+set congestion_options {}
 if {[file exists flow/$design/global_route.tcl]} { source flow/$design/global_route.tcl }
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations {*}$congestion_options \
+    -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing

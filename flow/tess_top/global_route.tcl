@@ -17,3 +17,12 @@ set_global_routing_layer_adjustment M8 1.0
 # buffers, the incremental global route ended with congestion after 50 minutes (runs/15). The routed database
 # goes to sign-off unrepaired, which lists every miss as it stands, until the tree is built again.
 set repair_steps {}
+
+# Stop global routing after ten congestion iterations and leave what overflow is left to the detailed router
+# With the floorplan of 4adf2b7 the top's global route had not converged after 29 of its 100 iterations and 70
+# minutes, the later iterations taking four minutes each. Two iterations of the same tree database leave an
+# overflow of 3,539 in 2,392 congested gcells; 2,231 of those lie inside the tiles' outlines, 2,052 of them where the
+# layer has no capacity at all, mostly single wires of the table word's column nets, clock nets and their delay
+# chains. The detailed router has to take such wires round through the channels (runs/16).
+set congestion_iterations 10
+set congestion_options {-allow_congestion}
