@@ -221,6 +221,27 @@ proc balance_frame {roots} {
         if {[string match u_stage_* [$inst getName]] && [[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend stage_pins [$inst getName]/clk }
         if {[string match u_table_* [$inst getName]] && [[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend table_pins [$inst getName]/clk }
     }
+    # The frame reaches the tile pins in fewer stages than the registers' tree's depth less the tile's insertion
+    # delay, or in more. Where it is late, the registers' tree is delayed at its root, ahead of the builder's root
+    # buffer, until the registers' mean is the tiles' arrival plus their insertion delay.
+    set port_net [[$block findBTerm clk] getNet]
+    set register_root ""
+    foreach iterm [$port_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clock_frame_root"} { set register_root [$iterm getInst] }
+    }
+    if {$register_root eq "" || [llength [$port_net getITerms]] != 2} { stop "clk reaches no single register root beside the frame" }
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival clk slow]
+        set gap [expr {[mean_of $tile_pins] + $insertion - $mean}]
+        set count [expr {round($gap / 25.0)}]
+        puts [format "registers' mean %.1f ps against %.1f ps: %d delay buffers at %s" $mean [expr {$mean + $gap}] \
+            [expr {max(0, $count)}] [$register_root getName]]
+        if {$count <= 0} break
+        frame_delay $register_root $count
+    }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
     foreach {root pins target} [list $tile_root $tile_pins [expr {$mean - $insertion}] \
             $south $stage_pins [expr {$mean - 50.0}] $table $table_pins [expr {$mean - 50.0}]] {
         for {set round 0} {$round < 3} {incr round} {
