@@ -26,3 +26,16 @@ set repair_steps {}
 # chains. The detailed router has to take such wires round through the channels (runs/16).
 set congestion_iterations 10
 set congestion_options {-allow_congestion}
+
+# Take the clock tree's non-default rules off before global routing
+# When its iterations end with overflow, the global router drops the rule of one clock net and starts its iterations
+# again, and at the top it went on net by net: four rounds of ten iterations, about five minutes each, had dropped
+# the rules of clknet_1_0_3_clk_regs, clknet_0_clk, clknet_0_clk_regs and net45333, with 32 of the tree's 36 ruled nets
+# left (runs/16). The clock nets are therefore routed at the default width and spacing.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr ruled
+}
+puts "took the non-default rule off $ruled nets"
