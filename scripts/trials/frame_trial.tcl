@@ -20,16 +20,4 @@ estimate_parasitics -placement
 report_frame_arrivals "placement parasitics"
 report_stage_slack "after the frame"
 write_db $::env(TRIAL_OUT)/4_frame.odb
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M8 1.0
-pin_access
-global_route -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
-report_frame_arrivals "global-route parasitics"
-report_stage_slack "global route"
-read_constraints 1 func
-estimate_parasitics -global_routing
-report_stage_slack "global route, func"
-write_db $::env(TRIAL_OUT)/5_frame_grt.odb
+# Global-route parasitics: scripts/trials/measure_clock.tcl on the saved 4_frame.odb
