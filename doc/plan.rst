@@ -517,10 +517,25 @@ ends within about half a buffer of its target or later.
 These steps measure with placement parasitics, and at the top those do not
 hold: with global-route parasitics the top's clock pins move later by up to
 375 ps, because the trunk's nets route two to three times their half
-perimeter and some clock wire runs on M2 and M3 (run 15). The top's tree is to
-be balanced again against global-route parasitics of its clock nets before
-the top is repaired and routed; until then the top's global-route stage
-leaves its repair out (``flow/tess_top/global_route.tcl``).
+perimeter and some clock wire runs on M2 and M3 (run 15). The top's
+global-route stage leaves its repair out until the tree holds
+(``flow/tess_top/global_route.tcl``).
+
+The tree that is to replace the builder's macro tree is a designed frame
+(``flow/tess_top/frame.tcl``, tried in run 16 and not yet called by the
+flow). The builder clocks only the registers. The tile and SRAM clock pins
+hang on buffers that stand where their wires run straight: a root under the
+``clk`` pin, a trunk down the channel between the centre columns, a binary
+tree along the channel between the rows with a leaf beside each column's two
+tile pins, a branch down the south centre channel to a binary tree in the gap
+above the staging row with a leaf between each bank pair's pins, and one
+buffer for the two table SRAMs. Each branch is delayed at its root, the
+registers' tree at its root when the frame comes late, and each pin is
+trimmed. With two-iteration global-route parasitics each of the frame's
+branches stayed within 22 ps, against 103 ps (tile pins) and 214 ps (staging
+SRAMs) for the builder's macro tree; the offset between the frame and the
+registers' tree still moved by 45 to 64 ps, so the balance is to be measured
+with global-route parasitics.
 
 Power grid
 ----------

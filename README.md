@@ -12,23 +12,23 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 ![routed tile, run 10](runs/10-tile-route.png)
 
 The design is not signed off. The tile is routed to GDS and gives SIGNOFF
-PASS in both modes at 938 ps (run 10, repeated after its rebuilds in run 15
-with the same figures). The top is built from synthesis with the routed
-tile's views through its clock tree and global route (runs 14 and 15), with
-no overflow, but has no detailed route, GDS or sign-off run yet. Run 15 found
-that the top's tree, balanced with placement parasitics, does not hold with
-global-route parasitics: its clock pins move later by up to 375 ps (tile pins by 187 ps on average), because
-the trunk's nets are routed two to three times their estimated length and
-some clock wire runs on M2 and M3, while the estimate counts a Steiner tree
-on M5. Hold then fails on every input of the
-late SRAMs (worst -328.6 ps) and setup on paths whose launch clock comes
-250 ps after its capture (-421.4 ps). The top's global-route stage leaves its
-repair out until the tree is built again; that database routed with no
-detailed-routing violation in 1 h 27 min on eight threads, and its final
-database has setup WNS -504.0 ps and hold WNS -228.0 ps, figures that are not
-whole because reading its SPEF back drops the nodes of nets named like an
-instance (run 15). The top has no GDS or sign-off run yet. Every known miss
-is listed in `signoff/pending` with its figure.
+PASS in both modes at 938 ps (run 10, repeated after each rebuild in runs 15
+and 16 with the same figures). The RTL is frozen at commit d4b16c9
+(`doc/plan.rst`, RTL freeze).
+
+The top was rebuilt from synthesis in run 16 with the routed tile's views:
+placement, the tree builder's clock tree with measured delay chains, a global
+route capped at ten congestion iterations (2,718 overflow left to the detailed
+router) and detailed routing; its sign-off state is given in the table below
+and in `signoff/pending`. Run 15 found that the tree builder's tree, balanced
+with placement parasitics, does not hold with global-route parasitics, and run
+16 measured why it matters: with two-iteration global-route parasitics the
+builder's tile clock pins spread over 103 ps and its staging SRAMs over
+214 ps, while a designed frame for the macros (a trunk down the centre channel
+and binary trees along the channels, `flow/tess_top/frame.tcl`, tried but not
+yet in the flow) keeps each of its branches within 22 ps. The frame's offset
+against the registers' tree still moves by 45 to 64 ps between placement and
+global route. Every known miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ is listed in `signoff/pending` with its figure.
 | the same after staging has filled, factor 17 | at least 15 | 15.47 | top bench `test=staging_conflict` |
 | first wave from an idle block | at most 27 cycles | 20 | top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
-| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15 |
+| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15 and runs/16 |
 | tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
 | tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
 | tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
@@ -48,12 +48,12 @@ is listed in `signoff/pending` with its figure.
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's | placement parasitics: staging SRAMs 556 to 697 ps against 567 (`u_table_hi` 515), tile pins 407 to 473 ps against 412 (runs/14); global-route parasitics: registers 574 to 906 ps, tile pins 480 to 778 ps, SRAMs 603 to 1,072 ps (runs/15) | runs/14, runs/15 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | builder's tree, two-iteration global-route parasitics: registers 588 to 821 ps, tile pins 436 to 539 ps against 460 (mean 664.5 less 204.8), staging SRAMs 579 to 793 ps; designed frame (trial): tile pins 374 to 392 ps against 437, staging SRAMs 542 to 563 ps against 592, registers 565 to 786 ps | runs/16 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached: routed without repair, no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps (not whole, SPEF names); no GDS or sign-off run | runs/15 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached; run 15 routed without repair (no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps, not whole); run 16 rebuilt it, see runs/16 | runs/15, runs/16 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
