@@ -44,7 +44,12 @@ rebuild::
          note: survivor 16 (all): rtl/tess_divider_step.sv:43: ... quotient[0] stuck at 1
    SIGNOFF PASS tess_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
 
-``runs/signoff.csv`` was unchanged by ``--record``. The project's own scripts
+``runs/signoff.csv`` was unchanged by ``--record``. Survivor 16 lived
+through every bench run, the sweep among them, which issues every triangle of
+every factor from 1 to 64 and compares each record with the model; no legal
+input reaches it. The top's survivors in the CI trial of this run were 14, 24
+and 26, as before (``signoff/pending``, mutant-survivors). The tile's second
+whole run, after its second rebuild, gave the same verdict and figures. The project's own scripts
 on the routed tile: ``check-route-tile`` (stage spread 64.7 ps, s04 at
 261.0 ps and s05 at 196.4 ps), ``check-floorplan-tile-final`` (1:2.503,
 57.9%), ``scan-tile`` (4 chains of 814, 3,256 flops) and ``xcheck-tile`` (RTL
