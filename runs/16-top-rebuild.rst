@@ -103,6 +103,15 @@ a9248f0). That global route ended after its ten iterations in 8 min 57 s
    Total wirelength: 2123037 um, 61,193 nets
    global route: setup WNS -557.8 ps, TNS -1624489.1 ps, hold WNS -141.2 ps (flow mode)
 
+Its congestion report (``5_1_congestion.rpt``, read by a script that was not
+committed) lists 1,116 congested gcells, 1,114 of them horizontal; 1,052 lie
+inside a tile's outline, 1,051 of those with no capacity at all. The wires in
+them belong to the tree's leaf nets (553 mentions), the table word's column
+nets (404), the delay chains (318) and the tiles' record nets (179): the
+builder's leaf buffers and the delay chains in front of the tile clock pins,
+which sit on the tiles' west edges, reach across the tiles. The designed
+frame puts each tile's clock leaf in the column channel beside its pins.
+
 The top's repair steps at global route stay empty, as in run 15.
 
 The designed clock frame, tried
@@ -163,3 +172,30 @@ Timing of the two trees with two-iteration global-route parasitics and no
 repair at either: builder (after its hold repair) func setup -389.2 ps, hold
 -78.7 ps; frame (no hold repair) func setup -410.4 ps, hold -227.7 ps; the
 second frame trial func setup -456.8 ps, hold -235.0 ps.
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing of that global route (eight threads, up to 64 iterations)
+did not converge and was stopped after 21 optimization iterations and 1 h 49
+min, so no ``5_2_route.odb`` was saved::
+
+   violations after each iteration: 19435 4413 3022 663 463 448 422 403 394 305 289
+                                    273 240 227 190 168 164 304 185 169 164
+   last iteration:  Short  M2 13  M3 11  M4 11  M5 11  M6 116;  eolKeepOut  M6 2
+   Total wire length = 1979818 um, peak memory 35.1 GB
+
+The first iteration took 29 min and the second 33 min; from the fourth on each
+took one to four minutes and removed a few violations or none. Most of what
+is left are M6 shorts. The detailed router has M2 to M7; over a tile M1 to M6
+are obstructed and M8 is left out, so no horizontal layer crosses a tile. The
+global route's overflow lay in just those places (2,052 of the congested
+gcells of the two-iteration route inside the tiles had no capacity at all),
+and the detailed router could not take those wires round. The location of
+each short was not read, because the router writes its report only at the
+end. Run 15's global route, which converged with no overflow, routed with no
+violation in 1 h 27 min.
+
+Not run in this session: the top's fill, final stage, GDS, sign-off run,
+``scan-top``, ``xcheck-top-netlist``, ``check-route-top``,
+``check-floorplan-top-final`` and flat timing.

@@ -17,10 +17,11 @@ and 16 with the same figures). The RTL is frozen at commit d4b16c9
 (`doc/plan.rst`, RTL freeze).
 
 The top was rebuilt from synthesis in run 16 with the routed tile's views:
-placement, the tree builder's clock tree with measured delay chains, a global
-route capped at ten congestion iterations (2,718 overflow left to the detailed
-router) and detailed routing; its sign-off state is given in the table below
-and in `signoff/pending`. Run 15 found that the tree builder's tree, balanced
+placement, the tree builder's clock tree with measured delay chains, and a
+global route capped at ten congestion iterations (100 had not converged after
+70 minutes), which left 2,718 overflow in places where no horizontal layer
+crosses a tile. Its detailed route stalled at 164 violations, 116 of them M6
+shorts, and was stopped, so the top still has no GDS or sign-off run. Run 15 found that the tree builder's tree, balanced
 with placement parasitics, does not hold with global-route parasitics, and run
 16 measured why it matters: with two-iteration global-route parasitics the
 builder's tile clock pins spread over 103 ps and its staging SRAMs over
@@ -53,7 +54,7 @@ global route. Every known miss is listed in `signoff/pending` with its figure.
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached; run 15 routed without repair (no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps, not whole); run 16 rebuilt it, see runs/16 | runs/15, runs/16 |
+| top routing, GDS, sign-off | SIGNOFF PASS | not reached. Run 15 routed without repair (no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps, not whole). Run 16 rebuilt it; global route capped at ten iterations (2,718 overflow); detailed route stopped at 164 violations (116 M6 shorts over the tiles) after 21 iterations; no GDS or sign-off run | runs/15, runs/16 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -106,10 +107,12 @@ target that feeds it a bad input and expects it to fail.
 | flat timing of both levels in OpenSTA | `flat-timing` | `flat-timing-bad` |
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
-run 15) and every bad-input target (each fails as it should, in earlier
-sessions). On the unrepaired routed top (run 15): `check-route-top` passes,
-`check-floorplan-top-final` fails on two 12.366 um channels and was stopped
-before its later sections; the top's other targets are not run yet.
+runs 15 and 16) and every bad-input target (each fails as it should, in
+earlier sessions). On the unrepaired routed top of run 15: `check-route-top`
+passed, `check-floorplan-top-final` failed on two 12.366 um channels (the
+column pitch is now snapped once, so every column channel is 11.934 um by
+construction) and was stopped before its later sections. The top's other
+targets have not run: the rebuilt top of run 16 has no final database.
 
 ## Layout of the repository
 
