@@ -115,7 +115,7 @@ report-tile: $(TILE)/reports/3_summary.txt
 LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
-	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flow/$(1)/frame.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2),$(4))
 

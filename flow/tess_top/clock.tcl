@@ -17,21 +17,13 @@ foreach net [$block getNets] {
 source flow/tess_top/broadcast.tcl
 distribute_by_tile_column
 
-# Take the SRAMs' clock pins off their nets, so that the tree builder does not put them on its macro tree
-# The builder clocks its macro tree for the tiles' insertion delay, which would leave the SRAMs far ahead of
-# the registers. Each SRAM gets its own delay after the tree instead.
+# Take the tiles' and the SRAMs' clock pins off clk, so that the tree builder clocks only the registers
+# The macros hang on the designed frame of flow/tess_top/frame.tcl after the builder's tree, because the builder's
+# macro tree, balanced with placement parasitics, did not hold with global-route parasitics and its leaves and
+# delay chains crossed the tiles, where no horizontal layer is free (runs/15, runs/16).
+source flow/tess_top/frame.tcl
 proc detach_sram_clocks {} {
-    set detached {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-        set iterm [$inst findITerm clk]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend detached [list $inst $net]
-        $iterm disconnect
-    }
-    puts "detached [llength $detached] SRAM clock pins"
-    return $detached
+    return [detach_macro_clocks]
 }
 
 # Return a pin's mean clock arrival at the slow corner, in ps
@@ -87,23 +79,6 @@ proc delay_clock_pin {inst pin count} {
     }
 }
 
-# Clock an SRAM from a tile's clock pin net through a strong buffer beside that pin
-# The buffer drives the long wire down to the SRAM, so the tile's own net keeps its load.
-proc tap_clock {inst tap} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
-    set buffer [odb::dbInst_create $block $master "${base}_clock_tap"]
-    set net [odb::dbNet_create $block "${base}_clock_tap_out"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$tap getNet]
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
-    set box [$tap getBBox]
-    $buffer setLocation [expr {[$box xMin] - 3000}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-}
-
 # Bring each clock pin in a list to its target arrival with delay buffers, in rounds
 # Each round measures the pins and adds the buffers that the remaining gap calls for, so a pin can only be delayed.
 proc meet_arrivals {targets clock} {
@@ -129,43 +104,16 @@ proc meet_arrivals {targets clock} {
     }
 }
 
-# Finish the top's tree after the tree builder
-# The tile's registers must see clk when the top's do, so each tile pin is brought to the registers' mean arrival
-# less the tile's insertion delay. Each SRAM taps the nearest tile's clock net and is brought 50 ps ahead of the
-# registers, which covers its hold on the tiles' write data. axi_clk, related to clk with aligned edges, is delayed at
-# its root to clk's mean arrival.
+# Finish the top's tree after the tree builder: build the frame for the macros and balance it (flow/tess_top/frame.tcl)
+# The tile's registers must see clk when the top's do, so the tile pins are brought to the registers' mean arrival
+# less the tile's insertion delay, and the SRAMs to 50 ps ahead of the registers (R4). axi_clk, related to clk with
+# aligned edges, is delayed at its root to clk's mean arrival.
 proc attach_sram_clocks {detached} {
-    set block [ord::get_db_block]
+    set roots [build_frame]
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival clk slow]
-    set insertion [tile_insertion]
-    puts [format "clk registers' mean arrival %.1f ps, tile insertion %.1f ps" $mean $insertion]
-
-    # Tap each SRAM on the nearest tile's clock pin net
-    set tiles [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] tess_tile]
-    set targets {}
-    foreach entry $detached {
-        set inst [lindex $entry 0]
-        lassign [$inst getLocation] x y
-        set best ""
-        foreach tile $tiles {
-            set box [[[lindex $tile 0] findITerm clk] getBBox]
-            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best [lindex $tile 0]
-                set best_distance $distance
-            }
-        }
-        tap_clock $inst [$best findITerm clk]
-        lappend targets "[$inst getName],clk" [expr {$mean - 50.0}]
-    }
-    foreach tile $tiles {
-        lappend targets "[[lindex $tile 0] getName],clk" [expr {$mean - $insertion}]
-    }
-    meet_arrivals $targets clk
-    balance_axi_clock
+    balance_frame $roots
 }
+
 # Delay axi_clk at its root until its registers' mean arrival meets that of clk
 # The two clocks are related, with aligned edges at the pins, and the core tree is several hundred picoseconds deep
 # while the AXI slave's is two buffers. The delay is a chain of buffers beside the pin, added in measured rounds.
