@@ -521,9 +521,9 @@ perimeter and some clock wire runs on M2 and M3 (run 15). The top's
 global-route stage leaves its repair out until the tree holds
 (``flow/tess_top/global_route.tcl``).
 
-The tree that is to replace the builder's macro tree is a designed frame
-(``flow/tess_top/frame.tcl``, tried in run 16 and not yet called by the
-flow). The builder clocks only the registers. The tile and SRAM clock pins
+Since 22e1204 the top's tree stage hangs the macros on a designed frame
+(``flow/tess_top/frame.tcl``, tried in run 16, in the flow from run 17), and
+the builder clocks only the registers. The tile and SRAM clock pins
 hang on buffers that stand where their wires run straight: a root under the
 ``clk`` pin, a trunk down the channel between the centre columns, a binary
 tree along the channel between the rows with a leaf beside each column's two
@@ -535,7 +535,10 @@ trimmed. With two-iteration global-route parasitics each of the frame's
 branches stayed within 22 ps, against 103 ps (tile pins) and 214 ps (staging
 SRAMs) for the builder's macro tree; the offset between the frame and the
 registers' tree still moved by 45 to 64 ps, so the balance is to be measured
-with global-route parasitics.
+with global-route parasitics. With the frame in the tree stage the capped
+global route left 728 overflow against 2,718, and hold repair needed 7,533
+buffers against 12,154 (run 17). The first paragraphs of this section describe
+the tree stage up to run 16.
 
 Power grid
 ----------

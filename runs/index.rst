@@ -11,7 +11,7 @@ top, before the tree. Run 14: the functional mode after the tree with
 placement parasitics, hold the worse of the two corners; [3] the flow's global route with M8 named as
 the top layer (3,697 with two congestion iterations). Run 15: the unrepaired
 routed top, final stage's extraction (not whole, see the record), hold at the
-fast corner; DRC is detailed routing's count. Run 16: the rebuilt top's global route, flow mode
+fast corner; DRC is detailed routing's count. Runs 16 and 17: the rebuilt top's global route, flow mode
 with global-route parasitics, hold the worse of the two corners; [4] after ten congestion iterations, left to the
 detailed router.
 
@@ -34,4 +34,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 14    top        global route    −356.6      −114,015       −22.8     0 [3]      —    —               ``14-top-tree-global-route.rst``
 15    top        route           −504.0      −117,471       −228.0    0          0    —               ``15-top-route.rst``
 16    top        global route    −557.8      −1,624,489     −141.2    2,718 [4]  —    —               ``16-top-rebuild.rst``
+17    top        global route    −763.4      −2,155,826     −50.3     728 [4]    —    —               ``17-top-frame.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

@@ -26,10 +26,12 @@ with placement parasitics, does not hold with global-route parasitics, and run
 16 measured why it matters: with two-iteration global-route parasitics the
 builder's tile clock pins spread over 103 ps and its staging SRAMs over
 214 ps, while a designed frame for the macros (a trunk down the centre channel
-and binary trees along the channels, `flow/tess_top/frame.tcl`, tried but not
-yet in the flow) keeps each of its branches within 22 ps. The frame's offset
-against the registers' tree still moves by 45 to 64 ps between placement and
-global route. Every known miss is listed in `signoff/pending` with its figure.
+and binary trees along the channels, `flow/tess_top/frame.tcl`,
+in the flow since run 17) keeps each of its branches within 22 ps. The frame's
+offset against the registers' tree still moves by 45 to 64 ps between placement
+and global route. With the frame in the tree stage, the same capped global
+route left 728 overflow instead of 2,718 and hold repair needed 7,533 buffers
+instead of 12,154 (run 17); the top has not been routed in detail with it. Every known miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -49,7 +51,7 @@ global route. Every known miss is listed in `signoff/pending` with its figure.
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | builder's tree, two-iteration global-route parasitics: registers 588 to 821 ps, tile pins 436 to 539 ps against 460 (mean 664.5 less 204.8), staging SRAMs 579 to 793 ps; designed frame (trial): tile pins 374 to 392 ps against 437, staging SRAMs 542 to 563 ps against 592, registers 565 to 786 ps | runs/16 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | builder's tree, two-iteration global-route parasitics: registers 588 to 821 ps, tile pins 436 to 539 ps against 460 (mean 664.5 less 204.8), staging SRAMs 579 to 793 ps; designed frame (trial): tile pins 374 to 392 ps against 437, staging SRAMs 542 to 563 ps against 592, registers 565 to 786 ps; in the flow's tree stage (placement parasitics): tile pins 399 to 400 ps against 411, SRAMs 563 to 576 ps against 566 (runs/17) | runs/16, runs/17 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
