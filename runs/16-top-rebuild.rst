@@ -1,6 +1,13 @@
 Run 16: both levels rebuilt from synthesis, the top's global route capped, and a designed clock frame tried
 ==========================================================================================================
 
+.. image:: 16-top-place.png
+
+The picture is of the rebuilt top's placement (``3_place.odb``, ``make
+image-top``): the 16 tiles in two rows of eight, the two table SRAMs at the
+north edge and the 16 staging SRAMs along the south edge. No routed database
+was saved in this run.
+
 The build folder of the earlier runs was gone, so both levels were built
 again from synthesis with the committed scripts (``make route-tile gds-tile
 views-tile``, ``make place-top route-top``), the tile at four threads and the

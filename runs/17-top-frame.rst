@@ -39,6 +39,16 @@ Global route
    Global routing runtime = 00:07:56
    global route: setup WNS -763.4 ps, TNS -2155825.8 ps, hold WNS -50.3 ps (flow mode)
 
+The saved ``5_1_grt.odb`` read back with ``estimate_parasitics
+-global_routing`` (a script that was not committed), slow corner::
+
+   registers 567.7 to 783.8 ps, mean 637.1; tile pins 379.2 to 395.7 ps (target 432.3);
+   staging SRAMs 538.5 to 560.6 ps, table SRAMs 575.0 to 586.4 ps (target 587.1)
+   func mode: setup WNS -377.5 ps, TNS -103153.9 ps, hold WNS -50.3 ps
+
+Each of the frame's branches stays within 23 ps, but the whole frame is 37 to
+53 ps early at the tiles against the registers, which moved later.
+
 Against run 16 (the builder's macro tree, the same placement and settings):
 2,718 overflow and 1,116 congested gcells there, 728 and 267 here. Of the
 267, 200 lie inside a tile's outline (198 with no capacity). A script that
