@@ -206,3 +206,21 @@ violation in 1 h 27 min.
 Not run in this session: the top's fill, final stage, GDS, sign-off run,
 ``scan-top``, ``xcheck-top-netlist``, ``check-route-top``,
 ``check-floorplan-top-final`` and flat timing.
+
+The global route without the cap
+--------------------------------
+
+A side route of this run's tree database (``4_cts.odb``, the builder's macro
+tree) with the flow's layer settings, the tree's rules taken off and the full
+100 congestion iterations, without ``-allow_congestion`` (script not
+committed), converged::
+
+   took the non-default rule off 36 nets
+   Total   29340394   3495970   11.92%   0 / 0 / 0
+   Total wirelength: 2142965 um, 61,193 nets
+   Global routing runtime = 00:29:41 (26 congestion iterations)
+
+So the first route's trouble came from the rules, which the router gave up one
+net at a time, and not from the iteration count. ``flow/tess_top/global_route.tcl``
+takes the rules off and keeps the shared 100 iterations with no overflow
+allowed from the commit after ca8f2a6; the cap of ten iterations is gone.

@@ -58,6 +58,8 @@ registers' tree (``clknet_*_clk_regs``, 164); no leaf net of a macro tree and
 no delay chain is among them any longer. The worst flow-mode setup paths start
 at ``scan_en``, which neither sign-off mode times.
 
-The overflow is not zero, so detailed routing was not started. Next: the
-global route with its full 100 iterations on this tree, and the registers'
-tree (still the builder's, with 215 ps of spread) kept out of the tiles.
+The overflow is not zero, so detailed routing was not started. Since then the
+top's global route keeps the full 100 iterations with the rules off (run 16,
+last section), which converged with the builder's tree. Next: that route on
+this tree, then detailed routing, and the registers' tree (still the
+builder's, with 215 ps of spread) kept out of the tiles.

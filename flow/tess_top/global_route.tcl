@@ -18,15 +18,6 @@ set_global_routing_layer_adjustment M8 1.0
 # goes to sign-off unrepaired, which lists every miss as it stands, until the tree is built again.
 set repair_steps {}
 
-# Stop global routing after ten congestion iterations and leave what overflow is left to the detailed router
-# With the floorplan of 4adf2b7 the top's global route had not converged after 29 of its 100 iterations and 70
-# minutes, the later iterations taking four minutes each. Two iterations of the same tree database leave an
-# overflow of 3,539 in 2,392 congested gcells; 2,231 of those lie inside the tiles' outlines, 2,052 of them where the
-# layer has no capacity at all, mostly single wires of the table word's column nets, clock nets and their delay
-# chains. The detailed router has to take such wires round through the channels (runs/16).
-set congestion_iterations 10
-set congestion_options {-allow_congestion}
-
 # Take the clock tree's non-default rules off before global routing
 # When its iterations end with overflow, the global router drops the rule of one clock net and starts its iterations
 # again, and at the top it went on net by net: four rounds of ten iterations, about five minutes each, had dropped
@@ -39,3 +30,8 @@ foreach net [[ord::get_db_block] getNets] {
     incr ruled
 }
 puts "took the non-default rule off $ruled nets"
+
+# With the rules off, the full 100 iterations converge: a side route of run 16's tree database reached no overflow
+# after 26 iterations in 29 min 41 s of global routing (runs/16). A cap of ten iterations with -allow_congestion
+# left 2,718 overflow inside the tiles, and the detailed route of that stalled at
+# 164 violations (runs/16), so the level keeps the shared 100 iterations and allows no overflow.
