@@ -21,7 +21,10 @@ placement, the tree builder's clock tree with measured delay chains, and a
 global route capped at ten congestion iterations (100 had not converged after
 70 minutes), which left 2,718 overflow in places where no horizontal layer
 crosses a tile. Its detailed route stalled at 164 violations, 116 of them M6
-shorts, and was stopped, so the top still has no GDS or sign-off run. Run 15 found that the tree builder's tree, balanced
+shorts, and was stopped, so the top still has no GDS or sign-off run. A side
+route of the same tree with the clock tree's non-default rules taken off then
+converged with no overflow in 26 of the 100 iterations, and the flow now routes
+that way (run 16). Run 15 found that the tree builder's tree, balanced
 with placement parasitics, does not hold with global-route parasitics, and run
 16 measured why it matters: with two-iteration global-route parasitics the
 builder's tile clock pins spread over 103 ps and its staging SRAMs over
