@@ -1,6 +1,8 @@
 # Arcosolium-TESS top: implementation
 include = "signoff/tess_top.limits.toml"
 design = "design.json"
+# The top is read flat with its 16 tiles (about 370,000 cells): every tool's time-out is four times its default.
+patience = 4
 
 [files]
 synth = "build/tess_top/results/asap7/tess_top/base/1_2_yosys.v"
