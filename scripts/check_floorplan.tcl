@@ -183,9 +183,17 @@ if {$design eq "tess_tile"} {
 
 # Macros: orientation and keep-outs
 section "macros"
+# One pass over the instances keeps the standard cells' locations, because the routed top holds about six million
+# filler cells and a pass for each macro took longer than the run.
 set macros {}
+set cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend cells [list [$inst getName] {*}[$inst getLocation]]
+    }
 }
 foreach inst $macros {
     set name [$inst getName]
@@ -203,11 +211,10 @@ foreach inst $macros {
     set low_y [expr {[$box yMin] - [$halo yMin]}]
     set high_x [expr {[$box xMax] + [$halo xMax]}]
     set high_y [expr {[$box yMax] + [$halo yMax]}]
-    foreach cell [$block getInsts] {
-        if {[[$cell getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$cell getMaster] getName]]} continue
-        lassign [$cell getLocation] x y
+    foreach cell $cells {
+        lassign $cell cell_name x y
         if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
-            fail "cell [$cell getName] sits in the keep-out of $name"
+            fail "cell $cell_name sits in the keep-out of $name"
             break
         }
     }
