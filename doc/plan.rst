@@ -540,6 +540,15 @@ global route left 728 overflow against 2,718, and hold repair needed 7,533
 buffers against 12,154 (run 17). The first paragraphs of this section describe
 the tree stage up to run 16.
 
+The top routed with the frame (run 18). With the full global route's
+parasitics the frame's tile pins lie within 33 ps (383.7 to 416.8 ps) and its
+staging SRAMs within 22 ps, but the registers' tree, still the builder's,
+spreads from 565.9 to 869.4 ps, against the 30 ps that a port group allows.
+The top's worst setup path (``u_reset/column_reset_n[0]``, clocked at 916 ps,
+to the tiles' reset pins) and its worst hold path (between two dispatcher
+registers clocked 283 ps apart) both run between the ends of that tree. The
+registers' tree is the next part of the top's clock to be designed.
+
 Power grid
 ----------
 

@@ -13,7 +13,10 @@ the top layer (3,697 with two congestion iterations). Run 15: the unrepaired
 routed top, final stage's extraction (not whole, see the record), hold at the
 fast corner; DRC is detailed routing's count. Runs 16 and 17: the rebuilt top's global route, flow mode
 with global-route parasitics, hold the worse of the two corners; [4] after ten congestion iterations, left to the
-detailed router.
+detailed router. Run 18: the routed top, final stage's extraction in func
+mode, hold at the fast corner; overflow after 34 congestion iterations; DRC is
+detailed routing's count (the whole sign-off run did not finish, see the
+record).
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -35,4 +38,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 15    top        route           −504.0      −117,471       −228.0    0          0    —               ``15-top-route.rst``
 16    top        global route    −557.8      −1,624,489     −141.2    2,718 [4]  —    —               ``16-top-rebuild.rst``
 17    top        global route    −763.4      −2,155,826     −50.3     728 [4]    —    —               ``17-top-frame.rst``
+18    top        route           −557.0      −144,930       −129.9    0          0    —               ``18-top-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
