@@ -16,25 +16,30 @@ PASS in both modes at 938 ps (run 10, repeated after each rebuild in runs 15
 and 16 with the same figures). The RTL is frozen at commit d4b16c9
 (`doc/plan.rst`, RTL freeze).
 
-The top was rebuilt from synthesis in run 16 with the routed tile's views:
-placement, the tree builder's clock tree with measured delay chains, and a
-global route capped at ten congestion iterations (100 had not converged after
-70 minutes), which left 2,718 overflow in places where no horizontal layer
-crosses a tile. Its detailed route stalled at 164 violations, 116 of them M6
-shorts, and was stopped, so the top still has no GDS or sign-off run. A side
-route of the same tree with the clock tree's non-default rules taken off then
-converged with no overflow in 26 of the 100 iterations, and the flow now routes
-that way (run 16). Run 15 found that the tree builder's tree, balanced
-with placement parasitics, does not hold with global-route parasitics, and run
-16 measured why it matters: with two-iteration global-route parasitics the
-builder's tile clock pins spread over 103 ps and its staging SRAMs over
-214 ps, while a designed frame for the macros (a trunk down the centre channel
-and binary trees along the channels, `flow/tess_top/frame.tcl`,
-in the flow since run 17) keeps each of its branches within 22 ps. The frame's
-offset against the registers' tree still moves by 45 to 64 ps between placement
-and global route. With the frame in the tree stage, the same capped global
-route left 728 overflow instead of 2,718 and hold repair needed 7,533 buffers
-instead of 12,154 (run 17); the top has not been routed in detail with it. Every known miss is listed in `signoff/pending` with its figure.
+The top is routed to GDS (run 18): placement and the scan, clone and
+distribution steps of run 16, the tree builder's tree for the registers and
+the designed frame for the tile and SRAM clock pins (`flow/tess_top/frame.tcl`),
+a global route that converged with no overflow after 34 of its 100 congestion
+iterations, and a detailed route that reached no violation after eight. It
+misses timing by a wide margin. Extracted in func mode the top reads setup
+-557.0 ps and hold -129.9 ps; flat across both levels, -647.3 ps setup (slow)
+and -129.9 ps hold (fast). 416 slew violations stand unrepaired, because the
+global-route stage leaves repair out. The worst paths run between the ends of
+the registers' tree, still the builder's, which spreads from 566 to 869 ps, and
+along the table word's column nets, which the global router detoured.
+
+The top's whole sign-off run did not finish. The routed top holds 5.8 million
+filler cells. `signoff run` was started twice, and both times the kernel
+stopped it when its own process ran out of memory: at 49.0 GB, alone on the
+machine's 48 GB, in the routing item. That is a `tool:` row in
+`signoff/pending`; until it closes, the detailed router's own count (no
+violation, no antenna violation) stands in for the routing item. The other items were run with `--only` as far as
+the session's time and memory allowed (runs/18). Between the two whole runs and the runs with `--only`,
+these items passed: lock, size, structure, design, bench, coverage, mutants,
+placement, gatesim (the final netlist's runs too), crossings, equiv, rtl,
+grid, power, macros, corners, parasitics, sdc, constrained and exceptions; slack,
+clocks and electrical miss; DRC, LVS, IR, levels, goals and faults have no result yet. Every known miss is listed in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -54,12 +59,16 @@ instead of 12,154 (run 17); the top has not been routed in detail with it. Every
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | builder's tree, two-iteration global-route parasitics: registers 588 to 821 ps, tile pins 436 to 539 ps against 460 (mean 664.5 less 204.8), staging SRAMs 579 to 793 ps; designed frame (trial): tile pins 374 to 392 ps against 437, staging SRAMs 542 to 563 ps against 592, registers 565 to 786 ps; in the flow's tree stage (placement parasitics): tile pins 399 to 400 ps against 411, SRAMs 563 to 576 ps against 566 (runs/17) | runs/16, runs/17 |
+| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | routed top, full global-route parasitics: registers 565.9 to 869.4 ps (mean 639.1), frame's tile pins 383.7 to 416.8 ps, staging SRAMs 537.8 to 560.1 ps, table SRAMs 577.1 to 578.7 ps; missed (registers' spread, tiles early) | runs/18 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
-| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1), 11.3 to 12.0 um channels | runs/04 |
+| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1, runs/04); routed: die 1.596:1, 22 channels of 11.340 to 11.934 um | runs/18, `make check-floorplan-top-final` |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top routing, GDS, sign-off | SIGNOFF PASS | not reached. Run 15 routed without repair (no detailed-routing violation, extracted setup −504.0 ps, hold −228.0 ps, not whole). Run 16 rebuilt it; global route capped at ten iterations (2,718 overflow); detailed route stopped at 164 violations (116 M6 shorts over the tiles) after 21 iterations; no GDS or sign-off run | runs/15, runs/16 |
+| top setup and hold WNS, routed, extracted | 0 ps | top level, func mode: −557.0 ps setup, −129.9 ps hold; flat with the tiles: −647.3 ps setup (slow), −129.9 ps hold (fast) | runs/18, `make flat-timing` |
+| top slew, routed | Liberty and SDC limits | 416 max-slew and 50 max-capacitance violations (no repair after the tree) | runs/18 |
+| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 464 clones chained, SLVT 1.6% | runs/18, `make check-route-top` |
+| top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/18, `make scan-top` |
+| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS: global route 0 overflow after 34 iterations, detailed route 0 violations after 8 iterations, 1,994,192 um; whole sign-off run stopped twice by the kernel (signoff's process out of memory, 49.0 GB); items run with `--only`: see runs/18 | runs/18 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -113,11 +122,10 @@ target that feeds it a bad input and expects it to fail.
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
-earlier sessions). On the unrepaired routed top of run 15: `check-route-top`
-passed, `check-floorplan-top-final` failed on two 12.366 um channels (the
-column pitch is now snapped once, so every column channel is 11.934 um by
-construction) and was stopped before its later sections. The top's other
-targets have not run: the rebuilt top of run 16 has no final database.
+earlier sessions; `check-floorplan-bad-keepout` in run 18). On the routed top
+of run 18: `check-route-top`, `check-floorplan-top-final`, `scan-top` and
+`xcheck-top-netlist` pass, and `flat-timing` fails on setup and hold in func
+mode and on hold in shift mode (figures in runs/18 and `signoff/pending`).
 
 ## Layout of the repository
 
