@@ -129,10 +129,11 @@ $(BUILD)/$(1)/stamps/5_2_route: FORCE
 $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/5_1_grt.odb
 	$$(call run_stage,$(1),flow/detail_route.tcl,$(BUILD)/$(1)/db/5_1_grt.odb,$$@,5_2_route,$(2),$(4))
 
+# A level's own fill script, where it has one, takes the shared one's place
 $(BUILD)/$(1)/stamps/5_3_fill: FORCE
-	$$(call stamp,$$@,flow/fill.tcl $(LATE_SCRIPTS))
+	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(BUILD)/$(1)/db/5_2_route.odb
-	$$(call run_stage,$(1),flow/fill.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2),$(4))
+	$$(call run_stage,$(1),$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl),$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/6_final: FORCE
 	$$(call stamp,$$@,flow/final.tcl $(LATE_SCRIPTS))
