@@ -131,7 +131,7 @@ $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/
 
 # A level's own fill script, where it has one, takes the shared one's place
 $(BUILD)/$(1)/stamps/5_3_fill: FORCE
-	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(LATE_SCRIPTS))
+	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(wildcard flow/$(1)/rails.tcl) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(BUILD)/$(1)/db/5_2_route.odb
 	$$(call run_stage,$(1),$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl),$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2),$(4))
 
