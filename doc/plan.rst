@@ -557,8 +557,27 @@ M6 straps are its supply pins. The top adds M7 straps at a 10.8 um pitch that
 cross the tiles' M6 pins, and an M8/M9 mesh at a 21.6 um pitch, with its supply
 pins on M9. The SRAMs' M4 supply pins are joined by M5 straps in a macro grid.
 The static drop of 3% is shared as 1.0% inside the tile and 2.0% from the top's
-pins to the tile pins and the top's cells, with 2 mW for each SRAM. Drop
-figures wait for the routed layout.
+pins to the tile pins and the top's cells, with 2 mW for each SRAM.
+
+The top's grid stage runs before the tap stage cuts the rows around the
+macros, so pdngen drew its M1 and M2 rails across the whole core, over every
+tile and SRAM, each pair joined by a V1 array at the 36 nm cut pitch (30.8
+million cuts). Over a tile, those cuts stood 9 nm from the tile's own V1 cuts.
+Since run 19 the top's fill stage draws the rails again on the rows
+(``flow/tess_top/rails.tcl``), with a V1 every 0.54 um on the old cut grid:
+they end at the tiles, but still bridge each SRAM, because the cells in the
+10 um gaps between neighbouring staging SRAMs have no M5 strap (the SRAM grid's
+2 um halo leaves none) and draw their supply along those rails. Run 19's
+sign-off reads a static drop over 300% there (an estimate, from the SRAMs'
+typical view) and 36 shorts where the rails meet the SRAMs' obstructions. The
+plan for the next rebuild from the floorplan: build the top's grid after the
+rows are cut, give the M1-M2 connection a cut pitch, and put a strap pair in
+each gap between SRAMs, or leave the gaps without rows.
+
+The top's rows are filled with DECAPx10 cells (CLASS CORE SPACER) wherever a
+stretch lies 2 um or more from logic and macros, and with the plain fillers
+elsewhere (``flow/tess_top/fill.tcl``): 1,083,352 spacer cells in place of
+5,787,002 (run 19).
 
 Timing budgets
 --------------

@@ -17,6 +17,9 @@ detailed router. Run 18: the routed top, final stage's extraction in func
 mode, hold at the fast corner; overflow after 34 congestion iterations; DRC is
 detailed routing's count (the whole sign-off run did not finish, see the
 record).
+Run 19: run 18's routing with the top's rails redrawn and decap fill, final
+stage's extraction in func mode, hold at the fast corner; DRC is the whole
+sign-off run's drc item (616 of 3,080 windows, passed).
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -39,4 +42,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 16    top        global route    −557.8      −1,624,489     −141.2    2,718 [4]  —    —               ``16-top-rebuild.rst``
 17    top        global route    −763.4      −2,155,826     −50.3     728 [4]    —    —               ``17-top-frame.rst``
 18    top        route           −557.0      −144,930       −129.9    0          0    —               ``18-top-route.rst``
+19    top        sign-off        −540.1      −143,888       −129.9    0          0    7,958.5 cells   ``19-top-signoff.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

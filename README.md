@@ -20,26 +20,37 @@ The top is routed to GDS (run 18): placement and the scan, clone and
 distribution steps of run 16, the tree builder's tree for the registers and
 the designed frame for the tile and SRAM clock pins (`flow/tess_top/frame.tcl`),
 a global route that converged with no overflow after 34 of its 100 congestion
-iterations, and a detailed route that reached no violation after eight. It
-misses timing by a wide margin. Extracted in func mode the top reads setup
--557.0 ps and hold -129.9 ps; flat across both levels, -647.3 ps setup (slow)
-and -129.9 ps hold (fast). 416 slew violations stand unrepaired, because the
-global-route stage leaves repair out. The worst paths run between the ends of
-the registers' tree, still the builder's, which spreads from 566 to 869 ps, and
-along the table word's column nets, which the global router detoured.
+iterations, and a detailed route that reached no violation after eight. Run 19
+redid the top's stages after routing: the M1 and M2 rails are drawn again on
+the rows, so that they no longer cross the tiles, with a V1 cut every 0.54 um
+(`flow/tess_top/rails.tcl`), and the rows' empty stretches are filled with
+wide decap cells (`flow/tess_top/fill.tcl`).
 
-The top's whole sign-off run did not finish. The routed top holds 5.8 million
-filler cells. `signoff run` was started twice, and both times the kernel
-stopped it when its own process ran out of memory: at 49.0 GB, alone on the
-machine's 48 GB, in the routing item. That is a `tool:` row in
-`signoff/pending`; until it closes, the detailed router's own count (no
-violation, no antenna violation) stands in for the routing item. The other items were run with `--only` as far as
-the session's time and memory allowed (runs/18). Between the two whole runs and the runs with `--only`,
-these items passed: lock, size, structure, design, bench, coverage, mutants,
-placement, gatesim (the final netlist's runs too), crossings, equiv, rtl,
-grid, power, macros, corners, parasitics, sdc, constrained and exceptions; slack,
-clocks and electrical miss; DRC, LVS, IR, levels, goals and faults have no result yet. Every known miss is listed in
-`signoff/pending` with its figure.
+The top's first whole sign-off run, in both modes, is run 19's (`-j 12`,
+40 min). It is not signed off. 21 items pass, LVS, the sampled DRC windows,
+grid, power, macros, levels and goals among them. Five are open, each with its
+figure in `signoff/pending`:
+
+- slack: setup -540.1 ps (func, slow corner), hold -129.9 ps (fast corner);
+  flat across both levels, -646.8 ps setup and -129.9 ps hold. The worst paths
+  run between the ends of the registers' tree, still the builder's, which
+  spreads from 566 to 869 ps, and along the table word's column nets, which the
+  global router detoured.
+- clocks: port skew on `clk` 238.6 ps against 46.9, clock slew 158.1 ps against 60.
+- electrical: 416 slew violations, because the global-route stage leaves repair out.
+- ir: a static drop over 300% (an estimate: the SRAMs' power is their typical
+  view's) in the gaps between the staging SRAMs, whose cells draw supply only
+  along the rails over the SRAMs.
+- routing: 36 shorts where those rails meet the SRAMs' obstructions.
+
+The last two come from the top's grid, which is built before the rows are cut
+around the macros and has no strap in the gaps between SRAMs (`top-rails`);
+it is to be built again at the next rebuild from the floorplan.
+
+Before run 19, the whole run did not finish on this 48 GB machine: the
+top's 30.8 million rail cuts and 5.8 million filler cells made sign-off's own
+process grow past the memory (run 18). With the rails and fill of run 19 its
+peak was 16.6 GB.
 
 ## Targets and results
 
@@ -61,14 +72,15 @@ clocks and electrical miss; DRC, LVS, IR, levels, goals and faults have no resul
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
 | top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | routed top, full global-route parasitics: registers 565.9 to 869.4 ps (mean 639.1), frame's tile pins 383.7 to 416.8 ps, staging SRAMs 537.8 to 560.1 ps, table SRAMs 577.1 to 578.7 ps; missed (registers' spread, tiles early) | runs/18 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
-| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1, runs/04); routed: die 1.596:1, 22 channels of 11.340 to 11.934 um | runs/18, `make check-floorplan-top-final` |
+| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1, runs/04); routed: die 1.596:1, 22 channels of 11.340 to 11.934 um | runs/18 and runs/19, `make check-floorplan-top-final` |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top setup and hold WNS, routed, extracted | 0 ps | top level, func mode: −557.0 ps setup, −129.9 ps hold; flat with the tiles: −647.3 ps setup (slow), −129.9 ps hold (fast) | runs/18, `make flat-timing` |
-| top slew, routed | Liberty and SDC limits | 416 max-slew and 50 max-capacitance violations (no repair after the tree) | runs/18 |
-| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 464 clones chained, SLVT 1.6% | runs/18, `make check-route-top` |
+| top setup and hold WNS, routed, extracted | 0 ps | sign-off, func mode: −540.1 ps setup (slow), −129.9 ps hold (fast); flat with the tiles: −646.8 ps setup (slow), −129.9 ps hold (fast) | runs/19, `make flat-timing` |
+| top slew, routed | Liberty and SDC limits | 416 max-slew violations at the slow corner and 1 max-capacitance pin (no repair after the tree) | runs/19 |
+| top static IR drop | 2% | VDD 343.0%, VSS 337.8% (estimates), worst in the gaps between staging SRAMs, which no strap reaches | runs/19 |
+| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 464 clones chained, SLVT 1.6% | runs/19, `make check-route-top` |
 | top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/18, `make scan-top` |
-| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS: global route 0 overflow after 34 iterations, detailed route 0 violations after 8 iterations, 1,994,192 um; whole sign-off run stopped twice by the kernel (signoff's process out of memory, 49.0 GB); items run with `--only`: see runs/18 | runs/18 |
+| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS (global route 0 overflow after 34 iterations, detailed route 0 violations after 8, 1,994,192 um, runs/18); whole sign-off run in both modes: not signed off, 21 items pass, slack, clocks, electrical, ir and routing open | runs/19 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -123,9 +135,10 @@ target that feeds it a bad input and expects it to fail.
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
 earlier sessions; `check-floorplan-bad-keepout` in run 18). On the routed top
-of run 18: `check-route-top`, `check-floorplan-top-final`, `scan-top` and
-`xcheck-top-netlist` pass, and `flat-timing` fails on setup and hold in func
-mode and on hold in shift mode (figures in runs/18 and `signoff/pending`).
+of run 18: `scan-top` and `xcheck-top-netlist` pass. On its final database of
+run 19 (same netlist, new rails and fill): `check-route-top` and
+`check-floorplan-top-final` pass, and `flat-timing` fails on setup and hold in
+func mode and on hold in shift mode (figures in runs/19 and `signoff/pending`).
 
 ## Layout of the repository
 
