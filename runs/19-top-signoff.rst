@@ -98,8 +98,16 @@ Whole sign-off run
   drc, levels, goals, faults and record failed only because their pending rows
   (no result before) had nothing left to excuse; every item under them passed.
   Those rows were taken out, and the run was repeated (next section).
+* ``-j 12``, started 10:01 at e3ae00d (those rows taken out): complete in
+  39 min 37 s, peak 17.0 GB, with the same figures::
 
-Items, both modes (func and shift), slow, typical and fast corners::
+     SIGNOFF OPEN tess_top (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+  drc passes (3 of 3 items), levels and goals pass; faults is N/A (no
+  ``[[fault]]`` is listed) and record N/A (19 figures written, not compared).
+
+Items of the first complete run, both modes (func and shift), slow, typical and fast corners::
 
    PASS  lock, size, structure, design, bench, coverage, gatesim (24 of 24), placement, equiv, mutants,
          lvs (7 of 7), grid (7 of 7), rtl, power (4 of 4), parasitics, corners, exceptions, constrained,

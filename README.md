@@ -26,10 +26,10 @@ the rows, so that they no longer cross the tiles, with a V1 cut every 0.54 um
 (`flow/tess_top/rails.tcl`), and the rows' empty stretches are filled with
 wide decap cells (`flow/tess_top/fill.tcl`).
 
-The top's first whole sign-off run, in both modes, is run 19's (`-j 12`,
-40 min). It is not signed off. 21 items pass, LVS, the sampled DRC windows,
-grid, power, macros, levels and goals among them. Five are open, each with its
-figure in `signoff/pending`:
+The top's whole sign-off run, in both modes, is run 19's (`-j 12`,
+40 min): SIGNOFF OPEN, not signed off. 24 items pass, LVS, the sampled DRC
+windows, grid, power, macros, levels and goals among them. Five are open, each
+with its figure in `signoff/pending`:
 
 - slack: setup -540.1 ps (func, slow corner), hold -129.9 ps (fast corner);
   flat across both levels, -646.8 ps setup and -129.9 ps hold. The worst paths
@@ -80,7 +80,7 @@ peak was 16.6 GB.
 | top static IR drop | 2% | VDD 343.0%, VSS 337.8% (estimates), worst in the gaps between staging SRAMs, which no strap reaches | runs/19 |
 | top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 464 clones chained, SLVT 1.6% | runs/19, `make check-route-top` |
 | top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/18, `make scan-top` |
-| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS (global route 0 overflow after 34 iterations, detailed route 0 violations after 8, 1,994,192 um, runs/18); whole sign-off run in both modes: not signed off, 21 items pass, slack, clocks, electrical, ir and routing open | runs/19 |
+| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS (global route 0 overflow after 34 iterations, detailed route 0 violations after 8, 1,994,192 um, runs/18); whole sign-off run in both modes: SIGNOFF OPEN, 24 items pass, slack, clocks, electrical, ir and routing open | runs/19 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
