@@ -113,14 +113,18 @@ report-tile: $(TILE)/reports/3_summary.txt
 # Clock tree, routing and final outputs of a level
 # $(1) level, $(2) more environment, $(3) the level's ORFS call, $(4) thread count
 LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
+# A level's own clock scripts, which the tree stage sources, and the global-route stage with its trim (none at the tile)
+level_clock_scripts = $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flow/$(1)/frame.tcl flow/$(1)/registers.tcl) \
+	$(if $(wildcard flow/$(1)/broadcast.tcl),flow/clone.tcl)
+level_trim_scripts = $(call level_clock_scripts,$(1))
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
-	$$(call stamp,$$@,flow/cts.tcl $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flow/$(1)/frame.tcl flow/$(1)/registers.tcl) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/5_1_grt: FORCE
-	$$(call stamp,$$@,flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(LATE_SCRIPTS))
+	$$(call stamp,$$@,flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(call level_trim_scripts,$(1)) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_1_grt.odb: $(BUILD)/$(1)/stamps/5_1_grt $(BUILD)/$(1)/db/4_cts.odb
 	$$(call run_stage,$(1),flow/global_route.tcl,$(BUILD)/$(1)/db/4_cts.odb,$$@,5_1_grt,$(2),$(4))
 

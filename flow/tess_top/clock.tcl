@@ -1,21 +1,23 @@
-# Top steps ahead of the clock tree
+# Top steps ahead of the clock tree, and the clock procedures that the global-route stage uses again
+# Sourcing this file only defines procedures: the tree stage calls detach_sram_clocks and attach_sram_clocks, and the
+# global-route stage trims the register groups and the frame with its own parasitics (flow/tess_top/trim.tcl).
+
+source flow/tess_top/broadcast.tcl
 
 # Rename the nets from the tiles to the top's flops that kept a scan output's name
 # Stitching moves each scan_out port onto the chain's last flop, and the net that it leaves behind keeps the port's
 # name, so write_verilog would give the port a second driver.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![regexp {^scan_out\[([0-9]+)\]$} $name -> chain]} continue
-    set bterm [$block findBTerm $name]
-    if {$bterm ne "NULL" && [$bterm getNet] eq $net} continue
-    $net rename "scan_segment_$chain"
-    puts "renamed net $name to scan_segment_$chain"
+proc rename_scan_segments {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![regexp {^scan_out\[([0-9]+)\]$} $name -> chain]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] eq $net} continue
+        $net rename "scan_segment_$chain"
+        puts "renamed net $name to scan_segment_$chain"
+    }
 }
-
-# Drive each broadcast bit's tiles from a buffer above their column (flow/tess_top/broadcast.tcl)
-source flow/tess_top/broadcast.tcl
-distribute_by_tile_column
 
 # Take the tiles' and the SRAMs' clock pins off clk, so that the tree builder clocks only the registers
 # The macros hang on the designed frame of flow/tess_top/frame.tcl after the builder's tree, because the builder's
@@ -26,6 +28,9 @@ distribute_by_tile_column
 source flow/tess_top/frame.tcl
 source flow/tess_top/registers.tcl
 proc detach_sram_clocks {} {
+    rename_scan_segments
+    # Drive each broadcast bit's tiles from a buffer above their column (flow/tess_top/broadcast.tcl)
+    distribute_by_tile_column
     set pins [detach_macro_clocks]
     lassign [build_register_taps] groups nets roots
     build_register_trunk $roots
@@ -53,6 +58,20 @@ proc tile_insertion {} {
     return $delay
 }
 
+# Return the next number for a clock delay buffer's name
+# A later stage that adds delay buffers starts after the highest number in the database, so that no name repeats.
+proc next_clock_delay {} {
+    if {![info exists ::clock_delay_count]} {
+        set ::clock_delay_count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp {_clock_delay_([0-9]+)$} [$inst getName] -> index]} {
+                set ::clock_delay_count [expr {max($::clock_delay_count, $index)}]
+            }
+        }
+    }
+    return [incr ::clock_delay_count]
+}
+
 # Put a chain of delay buffers in front of an instance's clock pin, beside the pin
 # Each buffer's output net takes the buffer's name with _out, since a net named as an instance is illegal in the
 # netlist and its SPEF nodes read as that instance's pins.
@@ -71,7 +90,7 @@ proc delay_clock_pin {inst pin count} {
     }
     set base [string map {/ _} [regsub {/u_macro$} [$inst getName] {}]]
     for {set step 0} {$step < $count} {incr step} {
-        set index [incr ::clock_delay_count]
+        set index [next_clock_delay]
         set source [$iterm getNet]
         set buffer [odb::dbInst_create $block $master "${base}_clock_delay_$index"]
         set net [odb::dbNet_create $block "${base}_clock_delay_${index}_out"]
@@ -126,36 +145,45 @@ proc attach_sram_clocks {detached} {
 # The two clocks are related, with aligned edges at the pins, and the core tree is several hundred picoseconds deep
 # while the AXI slave's is two buffers. The delay is a chain of buffers beside the pin, added in measured rounds.
 proc balance_axi_clock {} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set port [$block findBTerm axi_clk]
-    set x [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] xMin]
-    set y [expr {[[$block getCoreArea] yMax] - round(2.0 * $micron)}]
-    set count 0
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
         set wanted [expr {round($gap / 25.0)}]
         puts [format "axi_clk is %.1f ps ahead of clk: adding %d buffers" $gap [expr {max(0, $wanted)}]]
         if {$wanted <= 0} break
-        for {set step 0} {$step < $wanted} {incr step} {
-            set root [$port getNet]
-            set buffer [odb::dbInst_create $block $master "axi_clock_delay_$count"]
-            set tree [odb::dbNet_create $block "axi_clock_delay_${count}_out"]
-            $tree setSigType CLOCK
-            foreach iterm [$root getITerms] {
-                $iterm disconnect
-                $iterm connect $tree
-            }
-            [$buffer findITerm A] connect $root
-            [$buffer findITerm Y] connect $tree
-            $buffer setLocation [expr {$x + ($count % 20) * 1000}] [expr {$y - ($count / 20) * 270}]
-            $buffer setPlacementStatus PLACED
-            incr count
-        }
+        delay_axi_clock $wanted
     }
     estimate_parasitics -placement
-    puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against clk %.1f ps" $count \
+    puts [format "axi_clk delayed by %d buffers: mean arrival %.1f ps against clk %.1f ps" $::axi_clock_delays \
         [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk slow]]
+}
+
+# Put count more delay buffers at axi_clk's root, beside the pin
+proc delay_axi_clock {count} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set port [$block findBTerm axi_clk]
+    set x [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] xMin]
+    set y [expr {[[$block getCoreArea] yMax] - round(2.0 * $micron)}]
+    if {![info exists ::axi_clock_delays]} {
+        set ::axi_clock_delays 0
+        while {[$block findInst axi_clock_delay_$::axi_clock_delays] ne "NULL"} { incr ::axi_clock_delays }
+    }
+    for {set step 0} {$step < $count} {incr step} {
+        set index $::axi_clock_delays
+        set root [$port getNet]
+        set buffer [odb::dbInst_create $block $master "axi_clock_delay_$index"]
+        set tree [odb::dbNet_create $block "axi_clock_delay_${index}_out"]
+        $tree setSigType CLOCK
+        foreach iterm [$root getITerms] {
+            $iterm disconnect
+            $iterm connect $tree
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $tree
+        $buffer setLocation [expr {$x + ($index % 20) * 1000}] [expr {$y - ($index / 20) * 270}]
+        $buffer setPlacementStatus PLACED
+        incr ::axi_clock_delays
+    }
 }

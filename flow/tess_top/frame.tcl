@@ -167,7 +167,7 @@ proc frame_delay {inst count} {
     set iterm [$inst findITerm A]
     lassign [$inst getLocation] x y
     for {set step 0} {$step < $count} {incr step} {
-        set index [incr ::clock_delay_count]
+        set index [next_clock_delay]
         set source [$iterm getNet]
         set buffer [odb::dbInst_create $block $master "clock_frame_delay_$index"]
         set net [odb::dbNet_create $block "clock_frame_delay_${index}_out"]

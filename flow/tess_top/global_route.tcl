@@ -9,6 +9,18 @@
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 
+# Give M7 and M6 more of their tracks
+# The router reaches the south-row tiles' north-edge inputs (532 a tile) and the north-row tiles' records mostly down
+# the column channels and along the row channel, not on M7 over the north-row tiles: about 20 nets cross a north-row
+# tile on M7, and 400 to 530 of each tile's 664 signal pins are on nets with a guide in a column channel
+# (scripts/trials/tile_crossings.tcl, runs/21). With the shared reserve of a quarter, the corners where the channels
+# meet stayed congested on M6 and M4, and the route of run 20's tree stopped unconverged after 47 iterations. M7 and M6
+# are the least used layers (4% and 9% over the die). Holding back 5% on M7 took a ten-iteration route of run 20's
+# tree from 107 congested gcells to 24; with 15% on M6 as well, one of run 21's tree left 3, and the stage's full
+# route converged after 18 iterations in 15 minutes (run 21).
+set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M6 0.15
+
 # Repair slew, capacitance, setup and hold with global-route parasitics at both corners
 # Setup is repaired in func mode, because the flow mode's free scan_en (188 ps into every scan flop's enable) is
 # timed by neither sign-off mode and repair spent itself on those paths (runs/18). Hold is repaired in the flow mode,

@@ -165,9 +165,13 @@ proc register_sites {name source from sites} {
         }
         return
     }
-    lassign [central_point $sites] x y
+    set centre [central_point $sites]
+    lassign $centre x y
     set node [frame_buffer $name BUFx12f_ASAP7_75t_L [expr {$x / double($micron)}] [expr {$y / double($micron) + 1.0}]]
     repeated_connect $name $source $from [$node findITerm A]
+    # The site under the node hangs on the node itself, so that no branch leaves the node and comes back to it
+    foreach pin [lindex $centre 2] { $pin connect [frame_out $node] }
+    set sites [lsearch -all -inline -not -exact $sites $centre]
     set xs [lmap site $sites { lindex $site 0 }]
     set ys [lmap site $sites { lindex $site 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -261,12 +265,24 @@ proc build_register_trunk {roots} {
     set core [$block getCoreArea]
 
     # Sort the roots by band, off clk
+    # Roots in the channel between the tile rows hang on the middle buffer, which stands in that channel. Taken into
+    # the south tree, they drew its first node up off the queue band, and the queue's clock then ran down, across,
+    # up and down again through 19 trunk buffers (runs/20).
+    set row_channel [dict get $geometry row_channel]
     set north {}
+    set channel {}
     set south {}
     foreach pin $roots {
         if {[$pin getNet] ne "NULL"} { $pin disconnect }
         set point [concat [iterm_xy $pin] [list $pin]]
-        if {[lindex $point 1] / double($micron) > $north_top} { lappend north $point } else { lappend south $point }
+        set y [expr {[lindex $point 1] / double($micron)}]
+        if {$y > $north_top} {
+            lappend north $point
+        } elseif {abs($y - $row_channel) < 15.0} {
+            lappend channel $point
+        } else {
+            lappend south $point
+        }
     }
     lassign [clock_net_sinks $port_net] left_registers left_gates
     if {[llength $left_registers] || [llength $left_gates]} { stop "registers are still on clk beside the taps" }
@@ -277,13 +293,15 @@ proc build_register_trunk {roots} {
     set root_xy [iterm_xy [$root findITerm Y]]
     register_trunk clock_register_north [frame_out $root] $root_xy $north
 
-    # South roots down the centre channel
-    if {[llength $south]} {
-        set middle [frame_buffer clock_register_middle BUFx12f_ASAP7_75t_L [expr {$centre_x + 1.0}] [expr {[dict get $geometry row_channel] - 1.0}]]
+    # Channel and south roots down the centre channel
+    if {[llength $south] || [llength $channel]} {
+        set middle [frame_buffer clock_register_middle BUFx12f_ASAP7_75t_L [expr {$centre_x + 1.0}] [expr {$row_channel - 1.0}]]
         repeated_connect clock_register_trunk [frame_out $root] $root_xy [$middle findITerm A]
-        register_trunk clock_register_south [frame_out $middle] [iterm_xy [$middle findITerm Y]] $south
+        set middle_xy [iterm_xy [$middle findITerm Y]]
+        if {[llength $channel]} { register_trunk clock_register_channel [frame_out $middle] $middle_xy $channel }
+        if {[llength $south]} { register_trunk clock_register_south [frame_out $middle] $middle_xy $south }
     }
-    puts "register clock: [llength $north] north roots and [llength $south] south roots on the trunk"
+    puts "register clock: [llength $north] north, [llength $channel] channel and [llength $south] south roots on the trunk"
 }
 
 # Return a group's mean clk arrival at the slow corner, in ps
