@@ -513,9 +513,12 @@ builder grows only the short local trees under the register taps:
   under a tap.
 * A trunk from a root beside the ``clk`` pin reaches the gates and the ungated
   taps: the north ones directly, the rest down the channel between the centre
-  tile columns. Each branch halves its taps along their longer side, with a
-  buffer at the tap nearest the middle, and a repeater stands at least every
-  60 um. Taps within 10 um of each other share one branch end.
+  tile columns to a buffer in the channel between the tile rows. The taps in
+  that channel hang on that buffer, and the south ones on a branch of their
+  own. Each branch puts a buffer at the tap nearest the middle of its taps,
+  which hangs on that buffer directly, and halves the others along their longer
+  side; a repeater stands at least every 60 um. Taps within 10 um of each other
+  share one branch end.
 * Delays are added as chains of ``BUFx4`` of about 25 ps each. A delay is put as
   far up the trunk as the taps below a node share it, and each tap is then
   trimmed in measured rounds until every group's mean arrival meets the latest
@@ -532,8 +535,17 @@ builder grows only the short local trees under the register taps:
 
 The output queue along the south edge sets the tree's depth, since its far
 taps lie about 430 um below and 345 um beside the ``clk`` pin at the north
-centre. The registers' groups therefore meet at about 1 ns after the pin, and
-the north groups carry most of the delay chains.
+centre. Its eight taps a gate hang on the gate's own halving tree, so the far
+ones arrive about 270 ps after the near ones natively, and the registers'
+groups meet at about 0.8 ns after the pin (run 21; about 1 ns in run 20,
+whose south branch took the channel's taps too and zig-zagged through 19
+trunk buffers to the queue). The north groups carry most of the delay chains.
+
+The groups are balanced with placement parasitics only. With global-route
+parasitics they spread from 796.0 to 902.4 ps (run 21), the latest being small
+north groups whose registers lie far apart (``clock_register_tap_45``, 12
+registers over 122 um). A trim in the global-route stage was tried twice in
+run 21 and is not in the flow (runs/21).
 
 The SDC is read again once the tree exists, so that every port budget counts
 from the registers' mean arrival. Setup and hold are then repaired at the slow
