@@ -143,12 +143,12 @@ and every register group is delayed to meet them:
    * - figure (slow corner)
      - value
      - run
-   * - every register clock pin, two-iteration global-route parasitics
-     - 1018.2 to 1107.2 ps, mean 1052.9 ps
-     - runs/20
-   * - every register clock pin, placement parasitics, group means
-     - 985.2 to 1009.2 ps
-     - runs/20
+   * - register group means, global-route parasitics of the converged route
+     - 796.0 to 902.4 ps, mean 825.2 ps
+     - runs/21
+   * - register group means, placement parasitics
+     - 775.2 to 796.7 ps
+     - runs/21
    * - port registers on ``clk``, mean arrival, extracted, before the rebuild
      - 630.3 ps
      - runs/19
@@ -156,7 +156,7 @@ and every register group is delayed to meet them:
 Every port budget counts from the registers' mean arrival, so your tree must
 drive the block's clock pins early by this insertion delay, in the same way
 the top drives its tiles' clock pins. ``axi_clk`` is delayed inside the block
-to ``clk``'s mean arrival (37 buffers in runs/20, placement parasitics); its
+to ``clk``'s mean arrival (29 buffers in runs/21, placement parasitics); its
 routed arrival has not been read. No routed top with the designed register
 clock exists yet, so expect these figures to move (``top-clock-trunk``).
 
@@ -395,16 +395,17 @@ ones that matter at the block's boundary are first.
      - what is open
      - run
    * - ``tess_top:slack``
-     - The rebuilt top is not yet routed. With two-iteration global-route
-       parasitics, setup −380.4 ps (``wave_ready`` to the head-pointer
-       copies) and hold −93.0 ps. The last sign-off run, before the rebuild,
-       read setup −540.1 ps and hold −129.9 ps.
-     - runs/20, runs/19
+     - The rebuilt top is not yet routed. After the global-route stage's
+       repair, func setup −183.1 ps (``wave_ready`` to the head-pointer
+       copies) and flow-mode hold −45.7 ps. The last sign-off run, before the
+       rebuild, read setup −540.1 ps and hold −129.9 ps.
+     - runs/21, runs/19
    * - ``tess_top:clocks``
-     - The designed register clock spreads 89 ps against 46.9 ps of port
-       skew, with global-route parasitics. Clock slew is not yet measured on
-       the rebuilt top (158.1 ps against 60 ps before).
-     - runs/20, runs/19
+     - The register groups spread 106 ps with global-route parasitics
+       against 46.9 ps of port skew; they are balanced with placement
+       parasitics only. Clock slew is not yet measured on the rebuilt top
+       (158.1 ps against 60 ps before).
+     - runs/21, runs/19
    * - ``tess_top:electrical``
      - Not yet measured on the rebuilt top, whose global route now repairs
        slew and capacitance. 416 slew violations before.
@@ -415,14 +416,14 @@ ones that matter at the block's boundary are first.
        shorts.
      - runs/20, runs/19
    * - ``top-clock-trunk``
-     - The register clock's insertion is about 1 ns, set by the output
+     - The register clock's insertion is about 0.8 ns, set by the output
        queue along the south edge, and is balanced with placement
-       parasitics only.
-     - runs/20
+       parasitics only; two trims with global-route parasitics failed.
+     - runs/21
    * - ``top-route-repair``
-     - The rebuilt top's global route did not converge in 47 iterations, and
-       its repair ran only after a capped route.
-     - runs/20
+     - The global route converges (18 iterations) and the stage repairs
+       slew, setup and hold; setup is still 183.1 ps short and hold 45.7 ps.
+     - runs/21
    * - ``flat-timing``
      - Flat timing with the tiles failed before the rebuild, setup −646.8 ps
        and hold −129.9 ps.
@@ -433,8 +434,8 @@ ones that matter at the block's boundary are first.
      - runs/13, runs/18
    * - ``review-R3``, ``top-placed-wns``
      - ``wave_ready`` to the head-pointer copies, −197.8 ps at placement and
-       −380.4 ps with global-route parasitics.
-     - runs/12, runs/20
+       −183.1 ps after setup repair with global-route parasitics.
+     - runs/12, runs/21
    * - ``tess_top:rebuilt``
      - ``views/`` holds no view of the top until ``make views-top
        update-views-top`` has run on the routed top.

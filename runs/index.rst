@@ -23,6 +23,9 @@ sign-off run's drc item (616 of 3,080 windows, passed).
 Run 20: the rebuilt top, func mode with two-iteration global-route parasitics,
 hold the worse of the two corners; [5] the full global route was stopped after
 47 iterations, and a trial capped at ten left 442.
+Run 21: func setup after the global-route stage's setup repair, and the
+flow-mode hold left by its hold repair, which added no buffer; global-route
+parasitics of the stage's own converged route.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -47,4 +50,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 18    top        route           −557.0      −144,930       −129.9    0          0    —               ``18-top-route.rst``
 19    top        sign-off        −540.1      −143,888       −129.9    0          0    7,958.5 cells   ``19-top-signoff.rst``
 20    top        global route    −380.4      −97,635        −93.0     442 [5]    —    —               ``20-top-rebuild.rst``
+21    top        global route    −183.1      −36,226        −45.7     0          —    —               ``21-top-trunk-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

@@ -38,6 +38,19 @@ Run 20 rebuilt the top from synthesis to global route:
 - The full global route was stopped after 47 congestion iterations and 2 h
   15 min without converging. A capped trial route took the new repair steps.
 
+Run 21 restarted the top from its placed database:
+
+- Clock: the register trunk no longer zig-zags to the output queue, so the
+  groups meet at 775.2 to 796.7 ps with placement parasitics (985.2 to
+  1009.2 ps in run 20). With global-route parasitics they spread from 796.0 to
+  902.4 ps; no trim with those parasitics is in the flow yet.
+- Global route: with 5% of M7 and 15% of M6 held back (a quarter before), the
+  top's route converges with no overflow after 18 iterations in 15 minutes.
+- Repair at global route: func setup −354.5 to −183.1 ps, R3's `wave_ready`
+  paths worst; flow-mode hold −45.7 ps, which hold repair could not fix
+  without breaking setup on the same paths. No detailed route: timing is not
+  yet within reach of the rule for starting one.
+
 Each open item stands with its figure and cause in `signoff/pending`.
 
 ## Targets and results
@@ -61,11 +74,13 @@ Each open item stands with its figure and cause in `signoff/pending`.
 | top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
 | top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | routed top, full global-route parasitics: registers 565.9 to 869.4 ps (mean 639.1), frame's tile pins 383.7 to 416.8 ps, staging SRAMs 537.8 to 560.1 ps, table SRAMs 577.1 to 578.7 ps; missed (registers' spread, tiles early) | runs/18 |
 | top clock tree, designed register clock | as above | two-iteration global-route parasitics: registers 1018.2 to 1107.2 ps (mean 1052.9), tile pins 795.2 to 812.9 ps, staging SRAMs 932.1 to 968.6 ps; missed (spread 89 ps, SRAMs 34 to 71 ps early) | runs/20 |
+| top clock tree, register trunk without zig-zag | as above | placement parasitics: groups 775.2 to 796.7 ps; global-route parasitics of the stage's converged route: groups 796.0 to 902.4 ps (mean 825.2); missed (spread 106 ps) | runs/21 |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
 | top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1, runs/04); routed: die 1.596:1, 22 channels of 11.340 to 11.934 um | runs/18 and runs/19, `make check-floorplan-top-final` |
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
 | top setup and hold WNS, rebuilt top, two-iteration global-route parasitics, func mode | 0 ps | −380.4 ps setup (R3, `wave_ready` to the head copies), −93.0 ps hold | runs/20 |
+| top setup and hold WNS, rebuilt top, global-route stage, func setup after its repair | 0 ps | −354.5 ps before and −183.1 ps after setup repair (R3, `wave_ready` to the head copies); flow-mode hold −45.7 ps after hold repair | runs/21 |
 | top setup and hold WNS, routed, extracted | 0 ps | sign-off, func mode: −540.1 ps setup (slow), −129.9 ps hold (fast); flat with the tiles: −646.8 ps setup (slow), −129.9 ps hold (fast) | runs/19, `make flat-timing` |
 | top slew, routed | Liberty and SDC limits | 416 max-slew violations at the slow corner and 1 max-capacitance pin (no repair after the tree) | runs/19 |
 | top static IR drop | 2% | VDD 343.0%, VSS 337.8% (estimates) with the old grid, worst in the gaps between staging SRAMs; the grid is rebuilt (run 20) and not yet measured | runs/19 |
