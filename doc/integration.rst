@@ -312,10 +312,10 @@ the top that involves an SRAM, the top's power and its static drop rest on the
 typical view and are estimates. Before the block is used in a chip, the SRAMs
 must be replaced by a memory with slow and fast views and a layout, and the
 top's timing, power and drop analysed again. The SRAM clocks are tapped ahead
-of the registers to cover the macro's hold. In runs/20 (two-iteration
-global-route parasitics) the staging SRAMs' clock arrived at 932.1 to
-968.6 ps and the table SRAMs' at 959.1 to 970.2 ps, against the registers'
-mean of 1052.9 ps. That offset has to be set again from
+of the registers to cover the macro's hold. In runs/21 (global-route
+parasitics of a fresh route of the repaired database) the staging SRAMs'
+clock arrived at 737.1 to 746.8 ps and the table SRAMs' at 745.9 to 746.1 ps,
+against the registers' mean of 836.1 ps. That offset has to be set again from
 the new memory's hold.
 
 Views

@@ -178,3 +178,38 @@ to the head-pointer copies. Hold repair added nothing: its worst endpoints
 setup is short, so a hold buffer there would break setup. The incremental
 route after the repair ended without overflow, and the stage's whole run took
 60 minutes.
+
+Read again with a fresh route
+-----------------------------
+
+The router's routes do not stay in the database, so the repaired database was
+routed again with the stage's settings (``scripts/trials/measure_route.tcl``,
+not part of the flow; converged in 11 min 34 s) and read in both modes::
+
+   global-route parasitics: registers 8861, 799.0 to 924.4 ps, mean 836.1; tiles 570.8 to 602.5 ps; staging 737.1 to 746.8 ps; table 745.9 to 746.1 ps
+   global route, flow: setup WNS -635.4 ps, TNS -1065492.9 ps, hold WNS -42.9 ps
+   global route, func: setup WNS -325.7 ps, TNS -48499.6 ps, hold WNS -45.8 ps
+   max slew: 41 pins over their limit, worst broadcast_146_column_0_buffer/A 412.81 ps against 320.00; no capacitance violator
+
+On the fresh route func setup reads −325.7 ps (TNS −48.5 ns), not the
+−183.1 ps that the repair reported on its own incremental route. The worst
+path is again ``wave_ready`` to ``u_output_queue/head_2_clone_5``: its data
+takes 473 ps from the port, 157.6 ps of it in one ``BUFx16f`` wire buffer, and
+the capture clock arrives 128 ps before the reference register that the input
+delay counts from. The slew misses lie on the table word's trunk into the
+column buffers and in the dispatch logic. The tile pins sit 234 to 265 ps
+under the registers' mean (the tile's insertion delay is about 241 ps), and
+the staging SRAMs 89 to 99 ps under it, against the 50 ps intended.
+
+Not done in this run
+--------------------
+
+* No detailed route: setup with global-route parasitics is 183 to 326 ps from
+  met and hold 46 ps, so the rule for starting one is not met. The top's
+  sign-off items that need a routed top were not run.
+* No trim of the clock with global-route parasitics (above); with those
+  parasitics the group means spread by 106 ps and the register pins by
+  125 ps, and the staging SRAMs sit 39 to 49 ps earlier than intended.
+* The tree stage still repairs setup in the flow mode.
+* Why the router leaves M7 over the north-row tiles nearly empty and takes the
+  channels was not found; the convergence came from capacity in the channels.

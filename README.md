@@ -46,9 +46,10 @@ Run 21 restarted the top from its placed database:
   902.4 ps; no trim with those parasitics is in the flow yet.
 - Global route: with 5% of M7 and 15% of M6 held back (a quarter before), the
   top's route converges with no overflow after 18 iterations in 15 minutes.
-- Repair at global route: func setup −354.5 to −183.1 ps, R3's `wave_ready`
-  paths worst; flow-mode hold −45.7 ps, which hold repair could not fix
-  without breaking setup on the same paths. No detailed route: timing is not
+- Repair at global route: func setup −354.5 to −183.1 ps on the stage's own
+  route, −325.7 ps on a fresh route of the repaired database, R3's
+  `wave_ready` paths worst; hold −45.8 ps, which hold repair could not fix
+  without breaking setup on the same paths; 41 slew misses. No detailed route: timing is not
   yet within reach of the rule for starting one.
 
 Each open item stands with its figure and cause in `signoff/pending`.
@@ -80,7 +81,7 @@ Each open item stands with its figure and cause in `signoff/pending`.
 | top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
 | top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
 | top setup and hold WNS, rebuilt top, two-iteration global-route parasitics, func mode | 0 ps | −380.4 ps setup (R3, `wave_ready` to the head copies), −93.0 ps hold | runs/20 |
-| top setup and hold WNS, rebuilt top, global-route stage, func setup after its repair | 0 ps | −354.5 ps before and −183.1 ps after setup repair (R3, `wave_ready` to the head copies); flow-mode hold −45.7 ps after hold repair | runs/21 |
+| top setup and hold WNS, rebuilt top, global-route stage, func setup after its repair | 0 ps | −354.5 ps before and −183.1 ps after setup repair (R3, `wave_ready` to the head copies), −325.7 ps on a fresh route of the repaired database; hold −45.8 ps (func), −45.7 ps (flow) | runs/21 |
 | top setup and hold WNS, routed, extracted | 0 ps | sign-off, func mode: −540.1 ps setup (slow), −129.9 ps hold (fast); flat with the tiles: −646.8 ps setup (slow), −129.9 ps hold (fast) | runs/19, `make flat-timing` |
 | top slew, routed | Liberty and SDC limits | 416 max-slew violations at the slow corner and 1 max-capacitance pin (no repair after the tree) | runs/19 |
 | top static IR drop | 2% | VDD 343.0%, VSS 337.8% (estimates) with the old grid, worst in the gaps between staging SRAMs; the grid is rebuilt (run 20) and not yet measured | runs/19 |
