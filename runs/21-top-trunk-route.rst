@@ -23,7 +23,7 @@ What changed
   directly instead of sending it down a half and back.
 * ``flow/tess_top/clock.tcl`` only defines procedures, so that the
   global-route stage can source it; the tree stage calls the same steps in the
-  same order. The tree database came out byte-equal on two runs of the stage.
+  same order. The tree database came out byte-equal on three runs of the stage.
 * Global route (``flow/tess_top/global_route.tcl``): M7 keeps 5% and M6 15% of
   its tracks for detailed routing, against the shared quarter.
 * A clock trim with global-route parasitics was tried in the global-route
