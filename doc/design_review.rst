@@ -72,9 +72,12 @@ is closed when its test or run passed. An open row names its key in
        next-state logic and the last fan-out add about 135 ps. The copies
        could be clocked at most 46.9 ps late, the port-register skew
        limit, and the same copies launch the link's outputs, which miss by
-       15.2 ps already. The plan therefore closes only with a change to the
-       link's floorplan or to the queue's next-state logic, which this row
-       keeps open.
+       15.2 ps already. Moving the copies' clock only trades slack between
+       their input and output paths, which together are about 147 ps short.
+       The plan therefore closes only with a change to the link's floorplan
+       or to the queue's next-state logic, which this row keeps open. The
+       routed top of runs/23 reads −268.5 ps on these paths with extracted
+       parasitics.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins

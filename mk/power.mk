@@ -4,7 +4,7 @@ POWER_CASE := $(BUILD)/power_levels
 POWER_RUN ?= $(BUILD)/signoff/tess_top
 POWER_LEVELS = $(PYTHON_EXE) scripts/power_levels.py --limits signoff/tess_top.limits.toml
 
-.PHONY: power-levels-top power-levels-case
+.PHONY: power-levels-top power-levels-case drop-map-top
 
 power-levels-top:
 	@$(POWER_LEVELS) --run $(POWER_RUN)
@@ -20,3 +20,10 @@ power-levels-case:
 	@grep -q 'FAIL: the power item names no corner, or no tile power' $(POWER_CASE)/bad.log \
 		|| { echo "power-levels-case: the script failed for another reason"; exit 1; }
 	@echo "power-levels-case: failed as expected"
+
+# Draw each rail's static drop from the same run's ir item, scaled to the top's 2.0% share
+drop-map-top:
+	@for rail in VDD VSS; do \
+		python3 scripts/drop_map.py $(POWER_RUN)/ir/$$rail.voltage.csv $(TOP)/reports/drop_$$rail.png --rail $$rail \
+			--limit 2.0 || exit 1; \
+	done

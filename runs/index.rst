@@ -29,6 +29,9 @@ parasitics of the stage's own converged route.
 Run 22: func setup and func hold read from the global-route database's own
 guides (``scripts/trials/measure_guides.tcl``); run 21's database read the
 same way gives −310.8 ps and −43.8 ns.
+Run 23: run 22's database routed, whole sign-off run in func mode at the slow
+corner, hold the worst over the three corners (SS); overflow is run 22's; DRC
+is the sign-off drc item (616 of 3,080 windows, passed).
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -55,4 +58,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 20    top        global route    −380.4      −97,635        −93.0     442 [5]    —    —               ``20-top-rebuild.rst``
 21    top        global route    −183.1      −36,226        −45.7     0          —    —               ``21-top-trunk-route.rst``
 22    top        global route    −280.5      −53,457        −64.3     0          —    —               ``22-top-route-offsets.rst``
+23    top        sign-off        −249.5      −62,290        −32.2     0          0    8,087.7 cells   ``23-top-route.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

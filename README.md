@@ -9,106 +9,70 @@ valid/ready link. The top holds the patch setup, a 64-patch table in two SRAMs,
 the dispatcher, 16 staging SRAMs, a three-entry output queue and an AXI4-Lite
 slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
-![routed tile, run 10](runs/10-tile-route.png)
+![routed top, run 23](runs/23-top-route.png)
 
-The design is not signed off. The tile is routed to GDS and gives SIGNOFF
-PASS in both modes at 938 ps (run 10, repeated after each rebuild in runs 15
-and 16 with the same figures). The RTL is frozen at commit d4b16c9
-(`doc/plan.rst`, RTL freeze).
+The design is not signed off. The tile gives SIGNOFF PASS in both modes at
+938 ps (run 10, repeated after each rebuild in runs 15 and 16). The top is
+routed to GDS with no routing violation, and its whole sign-off run (run 23)
+is not signed off: setup, hold, slew and the clock slew of eight register
+pins miss. The other checks pass, LVS, the sampled DRC windows, the grid, the
+static drop and the port-register skew among them. The run printed SIGNOFF
+FAIL rather than OPEN because the routing and static-drop items still had
+pending rows from run 19, which the run showed to be stale and which are now
+taken out. The RTL is frozen at
+commit d4b16c9, with the two later changes that `doc/design_review.rst` gives
+their reasons for (R9, R13).
 
-The top was last routed to GDS in run 18, and run 19 gave its whole sign-off
-run in both modes: SIGNOFF OPEN, not signed off, with 24 items passing (LVS,
-the sampled DRC windows, grid, power, macros, levels and goals among them) and
-slack, clocks, electrical, ir and routing open. Those figures belong to a top
-that has since been rebuilt, and no sign-off run of the rebuilt top exists yet.
+## Closed and open
 
-Run 20 rebuilt the top from synthesis to global route:
+| item | state | figure | run | cause, or what closed it |
+|---|---|---|---|---|
+| tile | closed | SIGNOFF PASS, both modes, slow and fast corners | runs/10, 15, 16 | |
+| top function: bench, coverage, mutants, equivalence, crossings | closed | pass in the top's sign-off run | runs/23 | |
+| top layout: LVS, DRC windows, routing, grid, macros, outline | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/23 | grid built after the row cut (run 20) |
+| top static drop | closed (estimate) | VDD 1.30%, VSS 1.92% against 2.0% | runs/23 | as above; 2 mW a SRAM, typical-only view |
+| top port-register skew | closed | 42.2 ps against 46.9 | runs/23 | register clock balanced on route-corrected arrivals (run 22) |
+| top setup | open | −249.5 ps at SS, 723 endpoints | runs/23 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the path needs about 325 ps where 193 remain, so the link's floorplan or the queue's next-state logic must change (`doc/design_review.rst`) |
+| top hold | open | −32.2 ps at SS, −27.3 ps at FF | runs/23 | a scan-shift hop in staging, and `wave_ready` into the queue's valid bits, whose setup is short too |
+| top slew | open | 182 pins at SS, worst 480.7 ps against 320 | runs/23 | repaired at global route with the guides' parasitics, which showed 36 |
+| top clock slew | open | 96.1 ps against 60 at TT, 8 pins | runs/23 | long leaf nets at dispatch lane registers |
+| top views in `views/` | open | none committed | | not yet written from the routed top |
 
-- RTL: staging reads a wave whenever its bank is free, so a stall costs the
-  link the stalled cycle alone (review row R9), and the reset copies of each
-  tile column are kept apart (R13).
-- Grid: built after the rows are cut, so the rails end at every tile and SRAM,
-  with an M5 pair every 5.4 um that every row segment meets. This removes the
-  cause of run 19's static-drop and routing misses; they are to be measured on
-  the next routed top.
-- Clock: the registers hang on designed regional taps, local trees and a
-  repeated trunk, balanced with shared delays. With two-iteration global-route
-  parasitics the registers spread over 89 ps (303 ps for run 18's builder's
-  tree), and func setup reads −380.4 ps, hold −93.0 ps.
-- The full global route was stopped after 47 congestion iterations and 2 h
-  15 min without converging. A capped trial route took the new repair steps.
-
-Run 21 restarted the top from its placed database:
-
-- Clock: the register trunk no longer zig-zags to the output queue, so the
-  groups meet at 775.2 to 796.7 ps with placement parasitics (985.2 to
-  1009.2 ps in run 20). With global-route parasitics they spread from 796.0 to
-  902.4 ps; no trim with those parasitics is in the flow yet.
-- Global route: with 5% of M7 and 15% of M6 held back (a quarter before), the
-  top's route converges with no overflow after 18 iterations in 15 minutes.
-- Repair at global route: func setup −354.5 to −183.1 ps on the stage's own
-  route, −325.7 ps on a fresh route of the repaired database, R3's
-  `wave_ready` paths worst; hold −45.8 ps, which hold repair could not fix
-  without breaking setup on the same paths; 41 slew misses. No detailed route: timing is not
-  yet within reach of the rule for starting one.
-
-Run 22 restarted the top from its placed database again:
-
-- Clock: the tree stage routes the unbalanced tree once and balances on
-  placement arrivals plus each pin's routed offset. With the parasitics of the
-  global-route stage's own guides, the register taps' means lie from 829.1 to
-  869.6 ps, within 25.5 ps of the registers' mean (801.0 to 914.5 ps in run 21),
-  and the staging and table SRAMs 36 to 56 ps ahead of it; the tile pins read
-  34 to 51 ps late.
-- Repair at global route: setup is repaired, legalized and routed, and
-  repaired again: func −280.5 ps (TNS −53.5 ns) read from the final guides,
-  against −310.8 ps (−43.8 ns) for run 21's database read the same way. The
-  tree stage's hold repair, which still reads uncorrected arrivals, added
-  2,462 more hold buffers than in run 21, and most classes other than R3 read
-  worse; hold −64.3 ps (func), 54 slew misses.
-- R3 counted from the routed reports: the input delay's reference and the
-  copies' clock lose about 85 ps to derate, and the farthest copy lies 345 um
-  from the pin, so the path needs about 325 ps against about 193 ps. No flow
-  change closes it; it needs a change of the link (runs/22).
-
-Each open item stands with its figure and cause in `signoff/pending`.
+Each open item stands with its figure and cause in `signoff/pending`. The run
+records in `runs/` give the history of each figure.
 
 ## Targets and results
 
+Figures of run 23 were taken at commit 31d72f6.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| full waves per 16 cycles, factors 16 and up, link ready | at least 15 | 15.94 | top bench `test=workload` |
-| the same after staging has filled, factor 17 | at least 15 | 15.47 | top bench `test=staging_conflict` |
-| ready cycles carrying a wave while waves wait, `wave_ready` low one cycle in eight and at random | every one | 100.0% and 100.0% | top bench `test=backpressure` |
-| first wave from an idle block | at most 27 cycles | 20 | top bench `test=workload` |
+| full waves per 16 cycles, factors 16 and up, link ready | at least 15 | 15.94 | runs/23, top bench `test=workload` |
+| the same after staging has filled, factor 17 | at least 15 | 15.47 | runs/23, top bench `test=staging_conflict` |
+| ready cycles carrying a wave while waves wait, `wave_ready` low one cycle in eight and at random | every one | 100.0% and 100.0% | runs/23, top bench `test=backpressure` |
+| first wave from an idle block | at most 27 cycles | 20 | runs/23, top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
 | tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15 and runs/16 |
 | tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
 | tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
 | tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
 | tile register fanout after route | at most 24 sinks | 9 | runs/10, `make check-route-tile` |
-| tile cells | 52,000 ceiling | 20,601 routed (no taps or fill) | runs/10 |
 | tile static IR drop | 1% | 0.33% (2.3 mV) | runs/10 |
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
-| top setup WNS, placed, slow corner | 0 ps (placed: no worse than −47) | −197.8 ps, missed (`wave_ready` to the head copies) | runs/12 |
-| top clock tree | SRAMs about 50 ps ahead, tile registers with the top's, registers within 30 ps of their mean | routed top, full global-route parasitics: registers 565.9 to 869.4 ps (mean 639.1), frame's tile pins 383.7 to 416.8 ps, staging SRAMs 537.8 to 560.1 ps, table SRAMs 577.1 to 578.7 ps; missed (registers' spread, tiles early) | runs/18 |
-| top clock tree, designed register clock | as above | two-iteration global-route parasitics: registers 1018.2 to 1107.2 ps (mean 1052.9), tile pins 795.2 to 812.9 ps, staging SRAMs 932.1 to 968.6 ps; missed (spread 89 ps, SRAMs 34 to 71 ps early) | runs/20 |
-| top clock tree, register trunk without zig-zag | as above | placement parasitics: groups 775.2 to 796.7 ps; global-route parasitics of the stage's converged route: groups 796.0 to 902.4 ps (mean 825.2); missed (spread 106 ps) | runs/21 |
-| top clock tree, balanced on route-corrected arrivals | as above | parasitics of the global-route stage's guides: register taps 829.1 to 869.6 ps (registers' mean 844.1, within 25.5 ps), staging SRAMs 788.1 to 808.4 ps, table SRAMs 796.4 to 797.4 ps, tile pins 636.8 to 654.3 ps against 603.1; missed (tile pins late; port skew not yet measured routed) | runs/22 |
-| top's own cells | 28,000 planned, 42,000 in synthesis | 27,943 synthesized | runs/05 |
-| top outline | 1.6:1, 12 um channels | core 692.064 x 432.000 um (1.602:1, runs/04); routed: die 1.596:1, 22 channels of 11.340 to 11.934 um | runs/18 and runs/19, `make check-floorplan-top-final` |
-| top setup and hold WNS after the tree, func mode, placement parasitics | 0 ps | −356.6 ps setup (`u_table_hi` address), −22.8 ps hold | runs/14 |
-| top setup and hold WNS, global-route parasitics, no repair, func mode | 0 ps | −421.4 ps setup, −328.6 ps hold | runs/15 |
-| top setup and hold WNS, rebuilt top, two-iteration global-route parasitics, func mode | 0 ps | −380.4 ps setup (R3, `wave_ready` to the head copies), −93.0 ps hold | runs/20 |
-| top setup and hold WNS, rebuilt top, global-route stage, func setup after its repair | 0 ps | −354.5 ps before and −183.1 ps after setup repair (R3, `wave_ready` to the head copies), −325.7 ps on a fresh route of the repaired database; hold −45.8 ps (func), −45.7 ps (flow) | runs/21 |
-| top setup and hold WNS, global-route stage with two setup rounds, read from its guides | 0 ps | −280.5 ps setup, TNS −53.5 ns (R3; worst other class −114.6 ps), hold −64.3 ps (func), −50.1 ps (flow); run 21's database read the same way: −310.8 ps, −43.8 ns | runs/22 |
-| top setup and hold WNS, routed, extracted | 0 ps | sign-off, func mode: −540.1 ps setup (slow), −129.9 ps hold (fast); flat with the tiles: −646.8 ps setup (slow), −129.9 ps hold (fast) | runs/19, `make flat-timing` |
-| top slew, routed | Liberty and SDC limits | 416 max-slew violations at the slow corner and 1 max-capacitance pin (no repair after the tree) | runs/19 |
-| top static IR drop | 2% | VDD 343.0%, VSS 337.8% (estimates) with the old grid, worst in the gaps between staging SRAMs; the grid is rebuilt (run 20) and not yet measured | runs/19 |
-| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 464 clones chained, SLVT 1.6% | runs/19, `make check-route-top` |
+| top setup WNS, extracted | 0 ps | −249.5 ps (SS), −120.9 ps (TT), −53.9 ps (FF), func mode; shift mode meets | runs/23 |
+| top hold WNS, extracted | 0 ps | −32.2 ps (SS), −18.6 ps (TT), −27.3 ps (FF), both modes | runs/23 |
+| top port-register skew | at most 46.9 ps | 42.2 ps | runs/23 |
+| top clock slew | at most 60 ps at TT | 96.1 ps, 8 of 8,907 clock pins | runs/23 |
+| top register groups | within 30 ps of their mean | taps' means within 25.5 ps (global-route guides) | runs/22 |
+| top slew and capacitance | Liberty and SDC limits | 182 slew pins at SS, 60 at TT, 56 at FF; no capacitance miss | runs/23 |
+| top static IR drop | 2.0% a rail | VDD 1.30%, VSS 1.92% (estimates) | runs/23 |
+| top power, sustained workload, TT | reported | 324.8 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 29.9 of which clock tree 6.6 | runs/23, `make power-levels-top` |
+| top's own cells | 28,000 planned, 42,000 in synthesis | 27,957 synthesized | runs/23 |
+| top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), die 303,846 um2, channels of 11.340 to 11.934 um | runs/23, `make check-floorplan-top-final` |
+| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 459 clones chained, SLVT 2.0% | runs/23, `make check-route-top` |
 | top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/18, `make scan-top` |
-| top routing, GDS, sign-off | SIGNOFF PASS | routed to GDS (global route 0 overflow after 34 iterations, detailed route 0 violations after 8, 1,994,192 um, runs/18); whole sign-off run in both modes: SIGNOFF OPEN, 24 items pass, slack, clocks, electrical, ir and routing open | runs/19 |
+| top routing | no violation | 0 detailed-route violations after 19 iterations, 1,929,622 um; sign-off's routing item and the sampled DRC windows pass | runs/23 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -157,13 +121,21 @@ Note the following limits of these figures:
   bench at the tile run's corner, also when the top is run at SS.
 - The SRAM model returns a fresh random word after every cycle without a
   read, and sign-off simulates that model. The `rd_out` nets therefore switch
-  at half their bits a cycle (below), and so does the logic that they feed. A
+  at half their bits a cycle, and so does the logic that they feed. A
   macro that keeps its last read word would not switch them on idle cycles.
 
-No sign-off run has measured the windowed power yet, because the routed top
-is being rebuilt. Run 19's 323.8 mW was counted over the whole workload run,
-before the window was set, and the next whole run must be recorded again
-(`--record`).
+Run 23's whole sign-off run gave the following at TT, over the sustained
+window (`make power-levels-top`):
+
+| part | mW | share |
+|---|---|---|
+| 16 tiles (12.53 mW each, their own run) | 200.52 | 61.7% |
+| 18 SRAMs (Liberty, plus 2 mW each; estimate) | 94.38 | 29.1% |
+| top cells | 29.86 | 9.2% |
+| of which the clock tree | 6.56 | 2.0% |
+| total | 324.76 | 100.0% |
+
+The slow corner's figure has not been run on the routed top.
 
 ## Tools
 
@@ -221,18 +193,15 @@ target that feeds it a bad input and expects it to fail.
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
-earlier sessions; `check-floorplan-bad-keepout` in run 18). On the routed top
-of run 18: `scan-top` and `xcheck-top-netlist` pass. On its final database of
-run 19 (same netlist, new rails and fill): `check-route-top` and
+earlier sessions; `check-floorplan-bad-keepout` in run 18). On the rebuilt
+top's routed database of run 23: `check-route-top` and
 `check-floorplan-top-final` pass, and `flat-timing` fails on setup and hold in
-func mode and on hold in shift mode (figures in runs/19 and `signoff/pending`).
+func mode and on hold in shift mode, with the top's own figures (runs/23 and
+`signoff/pending`). There `make views-top` wrote every view from the routed
+top and its SPEF, and `check-views-top` passes on its abstract. `scan-top` and
+`xcheck-top-netlist` last ran on the routed top of run 18, before the rebuild.
 `mutant-reach` passes and `mutant-reach-bad` fails on both of its inputs, as
-it should (below). The top's views have not been written from the routed top
-yet (`tess_top:rebuilt`). They were written from a placed database of the top
-with parasitics estimated from placement (`VIEWS_TOP_DB`,
-`VIEWS_TOP_PARASITICS=placement`), which only shows that the targets run, and
-there `check-views-top` passes and `check-views-top-bad` fails on each of its
-seven copies.
+it should (below).
 
 ### Surviving mutants
 
