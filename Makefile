@@ -119,6 +119,8 @@ level_clock_scripts = $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flo
 	$(if $(wildcard flow/$(1)/broadcast.tcl),flow/clone.tcl) \
 	$(wildcard flow/$(1)/route_layers.tcl)
 level_trim_scripts = $(call level_clock_scripts,$(1))
+# A level's routed database, after its ECO where it has one
+routed_db = $(BUILD)/$(1)/db/$(if $(wildcard flow/$(1)/eco.tcl),5_2_eco,5_2_route).odb
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
 	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
@@ -135,11 +137,25 @@ $(BUILD)/$(1)/stamps/5_2_route: FORCE
 $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/5_1_grt.odb
 	$$(call run_stage,$(1),flow/detail_route.tcl,$(BUILD)/$(1)/db/5_1_grt.odb,$$@,5_2_route,$(2),$(4))
 
+# A level's timing ECO on the routed database, where it has one (flow/tess_top/eco.tcl), with the routed database's
+# extraction, which runs in a session of its own
+ifneq ($(wildcard flow/$(1)/eco.tcl),)
+$(BUILD)/$(1)/stamps/5_2_eco: FORCE
+	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/route_layers.tcl) $(LATE_SCRIPTS) \
+		constraints/$(1).func.sdc constraints/tess_common.sdc)
+$(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_route.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_route.odb,,5_2_eco_extract,\
+		SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
+	$$(call run_stage,$(1),flow/$(1)/eco.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_2_eco,\
+		$(2) ECO_SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
+	@rm -f $(BUILD)/$(1)/results/5_2_route.spef
+endif
+
 # A level's own fill script, where it has one, takes the shared one's place
 $(BUILD)/$(1)/stamps/5_3_fill: FORCE
 	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(LATE_SCRIPTS))
-$(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(BUILD)/$(1)/db/5_2_route.odb
-	$$(call run_stage,$(1),$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl),$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_3_fill,$(2),$(4))
+$(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(call routed_db,$(1))
+	$$(call run_stage,$(1),$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl),$(call routed_db,$(1)),$$@,5_3_fill,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/6_final: FORCE
 	$$(call stamp,$$@,flow/final.tcl $(LATE_SCRIPTS))

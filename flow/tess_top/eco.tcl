@@ -1,0 +1,87 @@
+# Top timing ECO after detailed route
+
+source flow/late.tcl
+load_late_stage $::env(STAGE_INPUT) 1
+source flow/tess_top/route_layers.tcl
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Report the routed top with extracted parasitics in both modes
+proc report_extracted {title} {
+    global platform reports
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $reports/eco_$title.spef
+    read_spef -corner slow $reports/eco_$title.spef
+    read_spef -corner fast $reports/eco_$title.spef
+    foreach mode {flow func} {
+        read_constraints 1 $mode
+        set_propagated_clock [all_clocks]
+        report_stage_slack "$title, extracted, $mode"
+    }
+    puts [format "%s, extracted: %d slew and %d capacitance violators" $title \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 -digits 1 -corner slow \
+        > $reports/eco_${title}_setup.txt
+    report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 -digits 1 -corner fast \
+        > $reports/eco_${title}_hold.txt
+    report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_${title}_electrical.txt
+    file delete $reports/eco_$title.spef
+}
+
+# Time the routed top with its extracted parasitics
+# Run 23's routed top read 182 slew violators at the slow corner in sign-off, where the guides' parasitics showed 36,
+# so the repair reads the routed database's own SPEF (flow/tess_top/eco_extract.tcl). Nets that the repair makes
+# have no extracted parasitics and are timed as if without wire until the ECO's own extraction below.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+read_constraints 1 func
+set_propagated_clock [all_clocks]
+report_stage_slack "routed, extracted, func"
+puts [format "routed, extracted: %d slew and %d capacitance violators" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# Repair slew, capacitance and hold
+# Setup is left to the global-route stage, which repairs it twice. What it leaves (runs/22, runs/23) is the wave
+# link's input paths and a few classes whose causes lie in the link and the clock, not in sizing.
+# Hold is repaired in the flow mode, which times the shift paths as well as the functional ones.
+# Buffers are not removed, so that the repair only adds to the routed design.
+# The incremental global route opens before the repair, so that every net the repair makes gets its guides. On the
+# routed tile, hold buffers repaired outside it stopped the detailed router with a connectivity error after its
+# first pass.
+read_constraints 1
+set_propagated_clock [all_clocks]
+report_stage_slack "routed, extracted, flow"
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 10 -max_utilization 85 -skip_buffer_removal
+report_stage_slack "repaired, flow"
+
+# Legalize the new cells and route their guides
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+check_placement
+
+# Take every signal wire off and route again from the guides
+# An incremental detailed route, with only the changed nets unwired, stopped eight minutes in with DRT-1231 on a pin
+# whose net the repair had not touched (u_output_queue/head_2_clone_50/SI). The guides of the untouched nets are the
+# ones that the first route followed.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr unwired
+}
+puts "eco: [llength [$block getInsts]] instances, took the wires off $unwired nets"
+
+# Route the design
+set_thread_count 8
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/5_2_eco_antennas.txt
+if {![design_is_routed]} { stop "the design has unrouted nets after the ECO" }
+
+report_extracted eco
+save_stage $::env(STAGE_OUTPUT)
