@@ -77,11 +77,15 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength [$block getInsts]] instances, took the wires off $unwired nets"
 
-# Route the design
+# Route the design on the route stage's layers
+limit_routing_layers
 set_thread_count 8
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/5_2_eco_antennas.txt
 if {![design_is_routed]} { stop "the design has unrouted nets after the ECO" }
 
-report_extracted eco
+# Save before the extraction, which drops the router's patches from the database
+# Saved after it, run 24's database kept none of the 96,363 patches of run 23's, and sign-off's LVS found 9 of its
+# shapes missing from the GDS.
 save_stage $::env(STAGE_OUTPUT)
+report_extracted eco
