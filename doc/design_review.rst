@@ -76,8 +76,10 @@ is closed when its test or run passed. An open row names its key in
        their input and output paths, which together are about 147 ps short.
        The plan therefore closes only with a change to the link's floorplan
        or to the queue's next-state logic, which this row keeps open. The
-       routed top of runs/23 reads −268.5 ps on these paths with extracted
-       parasitics.
+       routed top reads −249.5 ps on these paths in its sign-off run
+       (runs/23). The same port misses hold at FF by up to 27.2 ps into the
+       queue's valid bits, whose setup misses by 13.4 ps, so hold buffers
+       there would only move the miss (runs/24).
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins

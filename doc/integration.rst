@@ -13,11 +13,13 @@ block. The protocol at every port and the register map are specified in
 :doc:`interface`, and the design in :doc:`plan`.
 
 The block is not signed off. The tile gives SIGNOFF PASS (runs/10, repeated
-in runs/16), and the routed top gives SIGNOFF OPEN with five items open
-(runs/19). Each figure below names the run that made it. The pin map, the port
-budgets and the supply pins follow from the committed floorplan and grid
-scripts and the constraints. The top's grid and its registers' clock tree are
-still to be rebuilt, so its routed timing, drop and clock figures will change.
+in runs/16). The rebuilt top is routed to GDS, and its whole sign-off run
+leaves setup, hold, slew and clock slew open (runs/23). The ECO stage after
+routing (runs/24) brought hold at SS and most slew misses in, and its rerun,
+with the fix for the LVS miss that its first run left, is still to be signed
+off. Each figure below
+names the run that made it. The pin map, the port budgets and the supply pins
+follow from the committed floorplan and grid scripts and the constraints.
 
 Pins
 ----
@@ -131,8 +133,8 @@ define both clocks at their pins with no offset between them, so any skew that
 you leave between the pins comes out of the 28 ps setup and 8 ps hold
 uncertainty. In the shift mode both clocks run at 5.0 ns with aligned edges.
 
-Both pins enter at the north centre. In the rebuilt top the edge reaches the
-registers about 1.05 ns after the ``clk`` pin at the slow corner, because the
+Both pins enter at the north centre. In the routed top the edge reaches the
+registers about 0.82 ns after the ``clk`` pin at the slow corner, because the
 output queue's registers lie along the south edge, about 430 um below the pin,
 and every register group is delayed to meet them:
 
@@ -140,18 +142,15 @@ and every register group is delayed to meet them:
    :header-rows: 1
    :widths: 50 32 18
 
-   * - figure (slow corner)
+   * - figure
      - value
      - run
-   * - register group means, global-route parasitics of the converged route
-     - 796.0 to 902.4 ps, mean 825.2 ps
-     - runs/21
-   * - register group means, placement parasitics
-     - 775.2 to 796.7 ps
-     - runs/21
-   * - port registers on ``clk``, mean arrival, extracted, before the rebuild
-     - 630.3 ps
-     - runs/19
+   * - registers on ``clk``, mean arrival, routed and extracted, SS, TT, FF
+     - 816.4, 616.5, 500.3 ps
+     - runs/23
+   * - registers on ``axi_clk``, mean arrival, routed and extracted, SS, TT, FF
+     - 814.3, 601.2, 473.5 ps
+     - runs/23
 
 Every port budget counts from the registers' mean arrival, so your tree must
 drive the block's clock pins early by this insertion delay, in the same way
@@ -214,10 +213,10 @@ at 1, and every scan port has 1,000 ps in and out on its chain's clock. The
 functional ports keep their functional budgets, so that no path is left
 unconstrained while shifting.
 
-The routed top does not meet these budgets yet. Its worst output path misses
-by 78.3 ps (``wave_data[193]``), and the port registers on ``clk`` spread by
-238.6 ps against the 46.9 ps that a port group allows (runs/19,
-``tess_top:slack`` and ``tess_top:clocks``).
+The routed top does not meet these budgets yet. The port registers on
+``clk`` lie within 42.2 ps of each other, against the 46.9 ps that a port
+group allows, but ``wave_ready`` misses its input budget by 249.5 ps at SS
+(runs/23, ``tess_top:slack`` and ``review-R3``).
 
 Scan
 ----
@@ -283,14 +282,15 @@ allow for both.
 figure                         value                             run
 =============================  ================================  ========
 tile static drop               0.33% (2.3 mV), limit 1%          runs/10
-top static drop                VDD 343.0%, VSS 337.8%,           runs/19
+top static drop                VDD 1.30%, VSS 1.92%,             runs/23
                                limit 2%, estimates
-top power, sign-off's figure   323.8 mW, estimate                runs/19
+top power, sign-off's figure   324.8 mW at TT, estimate          runs/23
 =============================  ================================  ========
 
-The top's drop lies in the 10 um gaps between staging SRAMs, where the grid
-has no M5 strap and the cells draw supply only along the rails over the SRAMs.
-It is open until the grid is built again (``top-rails``, ``tess_top:ir``).
+The top's worst drop lies between the two table SRAMs on the north edge,
+where the table word leaves (the maps in runs/23). The drop adds to the
+chip's own drop at the top's M9 supply pins, so the chip's grid must keep its
+share within the rest of the 3% budget.
 
 SRAM model
 ----------
@@ -365,18 +365,19 @@ the run record.
      - ``build/tess_top/results/6_final.gds``
      - ``make gds-top``, with the tiles merged.
 
-No view has been written from a routed top yet, so ``views/`` holds none of
-the top's views (``tess_top:rebuilt``). The targets were run on a placed
-database of the top with parasitics estimated from placement, which shows
-only that they run. Those views are not kept.
+The views in ``views/`` were written from run 24's database and its SPEF
+(runs/24, which gives the sizes and sums of the GDS, SPEF and netlist). That
+database fails LVS on nine shapes that its ECO lost, so the views are to be
+written again from the ECO's rerun (``tess_top:rebuilt``).
 
 ``make check-views-top`` places the abstract in an empty die over the
 platform's technology LEF. It fails when a port of the netlist has no pin, a
 pin has no port or the wrong direction, a signal pin lies off M2 to M7,
 ``VDD`` or ``VSS`` has no shape on M9, or a layer from M1 to M7 is not
-blocked over the whole block. On the placed database's views it passed with
-2,249 signal pins and 32 shapes each for ``VDD`` and ``VSS``, and
-``make check-views-top-bad`` failed it on each of seven bad copies.
+blocked over the whole block. On run 24's views it passed with 2,249 signal
+pins and 32 shapes each for ``VDD`` and ``VSS``, and ``make
+check-views-top-bad`` failed it on each of seven bad copies of the placed
+database's views, in an earlier run.
 
 The tile's LEF and Liberty views are in ``views/`` as well
 (``make views-tile update-views``).
@@ -395,60 +396,51 @@ ones that matter at the block's boundary are first.
      - what is open
      - run
    * - ``tess_top:slack``
-     - The rebuilt top is not yet routed. Read from the global-route
-       stage's guides, func setup −280.5 ps (``wave_ready`` to the
-       head-pointer copies) and hold −64.3 ps (func), −50.1 ps (flow). The
-       last sign-off run, before the rebuild, read setup −540.1 ps and hold
-       −129.9 ps.
-     - runs/22, runs/19
+     - Routed top after the ECO: func setup −246.0 ps at SS
+       (``wave_ready`` to the head-pointer copies), −57.3 ps at FF; hold
+       meets at SS and misses by 14.4 ps at TT and 27.2 ps at FF
+       (``wave_ready`` into the queue's valid bits).
+     - runs/24
    * - ``tess_top:clocks``
-     - Balanced on route-corrected arrivals, the register taps' means lie
-       within 25.5 ps of the registers' mean with global-route parasitics,
-       and the SRAMs 36 to 56 ps ahead of it; the tile pins read 34 to 51 ps
-       late. Port skew and clock slew are not yet measured on the rebuilt top
-       (238.6 ps and 158.1 ps before).
-     - runs/22, runs/19
+     - The port-register skew passes (42.2 ps against 46.9). The clock slew
+       at TT misses on eight dispatch lane registers, 97.5 ps against 60.
+     - runs/23, runs/24
    * - ``tess_top:electrical``
-     - Not yet measured on the rebuilt top, whose global route now repairs
-       slew and capacitance. 416 slew violations before.
-     - runs/19
-   * - ``tess_top:ir``, ``tess_top:routing``
-     - The grid is rebuilt after the row cut and not yet measured on a
-       routed top. The old grid read a drop over 300% (estimates) and 36
-       shorts.
-     - runs/20, runs/19
+     - 76 pins miss the 320 ps slew limit at SS after the ECO (182
+       before), none the capacitance limit.
+     - runs/24
    * - ``top-clock-trunk``
-     - The register clock's insertion is about 0.85 ns, set by the output
-       queue along the south edge. The tree stage's own repair still reads
-       placement arrivals without the route offsets.
-     - runs/22
+     - The register clock's insertion is about 0.82 ns at SS, set by the
+       output queue along the south edge. The tree stage's own repair still
+       reads placement arrivals without the route offsets.
+     - runs/22, runs/23
    * - ``top-route-repair``
      - The global route converges, and the stage repairs slew, setup twice
-       and hold; read from its guides, setup is still 280.5 ps short (R3;
-       114.6 ps on the worst other class), hold 64.3 ps, and 54 pins miss
-       their slew limit.
-     - runs/22
+       and hold; routed, setup is still 249.5 ps short (R3), and 182 pins
+       miss their slew limit, which the guides' parasitics showed as 36.
+     - runs/22, runs/23
    * - ``flat-timing``
-     - Flat timing with the tiles failed before the rebuild, setup −646.8 ps
-       and hold −129.9 ps.
-     - runs/19
+     - Flat timing with the tiles fails with the top's own figures; no path
+       through a tile is worse.
+     - runs/23
    * - ``top-broadcast-clone``
-     - The table word is buffered once a column, not cloned. Its longest
-       column net took 914.8 ps.
-     - runs/13, runs/18
+     - The table word is buffered once a column, not cloned. A detoured
+       column net took 914.8 ps in runs/18. In runs/23 the worst paths of
+       flat timing do not pass through the column buffers.
+     - runs/13, runs/23
    * - ``review-R3``, ``top-placed-wns``
      - ``wave_ready`` to the head-pointer copies, −197.8 ps at placement and
-       −280.5 ps with the global-route stage's guides. Counted from the
-       reports, the path needs about 325 ps against about 193 ps: the copies
-       span the whole link, 345 um from the pin, and the derates take about
-       85 ps. Closing it changes the link: the queue's next-state logic, the
-       distribution of ``wave_ready`` and possibly the pin map, which this
-       document would then give anew.
-     - runs/12, runs/22
+       −249.5 ps routed. Counted from the reports, the path needs about
+       325 ps against about 193 ps: the copies span the whole link, 345 um
+       from the pin, and the derates take about 85 ps. Closing it changes the
+       link: the queue's next-state logic, the distribution of ``wave_ready``
+       and possibly the pin map, which this document would then give anew.
+     - runs/12, runs/23
    * - ``tess_top:rebuilt``
-     - ``views/`` holds no view of the top until ``make views-top
-       update-views-top`` has run on the routed top.
-     - none
+     - ``views/`` holds the top's abstract, Liberty per corner and SDC per
+       mode, written from run 24's database. They are to be written again
+       from the ECO's rerun.
+     - runs/24
    * - ``mutant-survivors``
      - Two mutants inside the tiles (top 24 and 26) were found out of reach
        of any legal input by a search that is not kept in the repository.

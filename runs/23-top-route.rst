@@ -103,8 +103,11 @@ of the workload (511.7 to 3529.2 ns)::
      of which the clock tree (clock_power_mw)        6.56    2.0%
    total (power_mw)                                324.76  100.0%
 
-The SRAM part rests on the kit's typical-only view, so it, the total and the
-drop are estimates.
+The power item alone at SS on the same database (``signoff run
+signoff/tess_top.toml --only power -D power_corner=SS``) gives 319.92 mW: top
+cells 25.04 mW, of which the clock tree 5.30 mW, SRAMs 94.36 mW, and the
+tiles' 200.52 mW from their own run at TT. The SRAM part rests on the kit's
+typical-only view, so it, the totals and the drop are estimates.
 
 Own checks on this database
 ---------------------------

@@ -32,6 +32,10 @@ same way gives −310.8 ps and −43.8 ns.
 Run 23: run 22's database routed, whole sign-off run in func mode at the slow
 corner, hold the worst over the three corners (SS); overflow is run 22's; DRC
 is the sign-off drc item (616 of 3,080 windows, passed).
+Run 24: the ECO stage on run 23's routed database, whole sign-off run in func
+mode at the slow corner, hold the worst over the three corners (FF; SS meets);
+[6] the sign-off drc item failed on the same windows with 42,373 markers,
+from the ECO's lost router patches (see the record).
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -59,4 +63,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 21    top        global route    −183.1      −36,226        −45.7     0          —    —               ``21-top-trunk-route.rst``
 22    top        global route    −280.5      −53,457        −64.3     0          —    —               ``22-top-route-offsets.rst``
 23    top        sign-off        −249.5      −62,290        −32.2     0          0    8,087.7 cells   ``23-top-route.rst``
+24    top        sign-off        −246.0      −58,500        −27.2     0          [6]  8,114.2 cells   ``24-top-eco.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

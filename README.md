@@ -19,7 +19,11 @@ pins miss. The other checks pass, LVS, the sampled DRC windows, the grid, the
 static drop and the port-register skew among them. The run printed SIGNOFF
 FAIL rather than OPEN because the routing and static-drop items still had
 pending rows from run 19, which the run showed to be stale and which are now
-taken out. The RTL is frozen at
+taken out. An ECO stage after detailed routing then repaired slew and hold
+on that database (run 24): hold now meets at SS and slew misses fell from 182
+pins to 76, but its database had lost the router's patches and routed some
+wires on M8, so it fails LVS, routing and DRC. The stage is fixed, and its
+run to sign-off is the next step. The RTL is frozen at
 commit d4b16c9, with the two later changes that `doc/design_review.rst` gives
 their reasons for (R9, R13).
 
@@ -29,21 +33,23 @@ their reasons for (R9, R13).
 |---|---|---|---|---|
 | tile | closed | SIGNOFF PASS, both modes, slow and fast corners | runs/10, 15, 16 | |
 | top function: bench, coverage, mutants, equivalence, crossings | closed | pass in the top's sign-off run | runs/23 | |
-| top layout: LVS, DRC windows, routing, grid, macros, outline | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/23 | grid built after the row cut (run 20) |
+| top layout before the ECO: LVS, DRC windows, routing, grid, macros, outline | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/23 | grid built after the row cut (run 20) |
 | top static drop | closed (estimate) | VDD 1.30%, VSS 1.92% against 2.0% | runs/23 | as above; 2 mW a SRAM, typical-only view |
 | top port-register skew | closed | 42.2 ps against 46.9 | runs/23 | register clock balanced on route-corrected arrivals (run 22) |
-| top setup | open | −249.5 ps at SS, 723 endpoints | runs/23 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the path needs about 325 ps where 193 remain, so the link's floorplan or the queue's next-state logic must change (`doc/design_review.rst`) |
-| top hold | open | −32.2 ps at SS, −27.3 ps at FF | runs/23 | a scan-shift hop in staging, and `wave_ready` into the queue's valid bits, whose setup is short too |
-| top slew | open | 182 pins at SS, worst 480.7 ps against 320 | runs/23 | repaired at global route with the guides' parasitics, which showed 36 |
-| top clock slew | open | 96.1 ps against 60 at TT, 8 pins | runs/23 | long leaf nets at dispatch lane registers |
-| top views in `views/` | open | none committed | | not yet written from the routed top |
+| top setup | open | −246.0 ps at SS, 669 endpoints (run 23: −249.5 ps, 723) | runs/24 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the path needs about 325 ps where 193 remain, so the link's floorplan or the queue's next-state logic must change (`doc/design_review.rst`) |
+| top hold | open | met at SS; −14.4 ps at TT, −27.2 ps at FF, 9 endpoints | runs/24 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
+| top slew | open | 76 pins at SS, worst 448.7 ps against 320 (run 23: 182) | runs/24 | the ECO times the nets that it makes without wire until its own extraction |
+| top LVS, routing and DRC after the ECO | open | 9 shapes missing from the GDS; 35,517 router markers; 42,373 DRC markers | runs/24 | the ECO saved its database after the extraction, which drops the router's patches, and routed with M8 in reach; both fixed in the stage (7a8a4a8), not yet rerun to sign-off; run 23's database passes all three |
+| top clock slew | open | 97.5 ps against 60 at TT, 8 pins | runs/24 | long leaf nets at dispatch lane registers |
+| top views in `views/` | written | abstract, Liberty at SS, TT and FF, SDC of both modes, equal to the rebuilt ones | runs/24 | from run 24's database, to be written again from the ECO's rerun |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
 records in `runs/` give the history of each figure.
 
 ## Targets and results
 
-Figures of run 23 were taken at commit 31d72f6.
+Figures of run 23 were taken at commit 31d72f6, those of run 24 at commit
+cb64460.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,19 +66,19 @@ Figures of run 23 were taken at commit 31d72f6.
 | tile static IR drop | 1% | 0.33% (2.3 mV) | runs/10 |
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
-| top setup WNS, extracted | 0 ps | −249.5 ps (SS), −120.9 ps (TT), −53.9 ps (FF), func mode; shift mode meets | runs/23 |
-| top hold WNS, extracted | 0 ps | −32.2 ps (SS), −18.6 ps (TT), −27.3 ps (FF), both modes | runs/23 |
-| top port-register skew | at most 46.9 ps | 42.2 ps | runs/23 |
-| top clock slew | at most 60 ps at TT | 96.1 ps, 8 of 8,907 clock pins | runs/23 |
+| top setup WNS, extracted | 0 ps | −246.0 ps (SS), −122.9 ps (TT), −57.3 ps (FF), func mode; shift mode meets | runs/24 |
+| top hold WNS, extracted | 0 ps | met (SS), −14.4 ps (TT), −27.2 ps (FF), both modes | runs/24 |
+| top port-register skew | at most 46.9 ps | 39.7 ps (run 23: 42.2 ps) | runs/24 |
+| top clock slew | at most 60 ps at TT | 97.5 ps, 8 of 8,907 clock pins (run 23: 96.1 ps) | runs/24 |
 | top register groups | within 30 ps of their mean | taps' means within 25.5 ps (global-route guides) | runs/22 |
-| top slew and capacitance | Liberty and SDC limits | 182 slew pins at SS, 60 at TT, 56 at FF; no capacitance miss | runs/23 |
+| top slew and capacitance | Liberty and SDC limits | 76 slew pins at SS, 29 at TT, 25 at FF (run 23: 182, 60, 56); no capacitance miss | runs/24 |
 | top static IR drop | 2.0% a rail | VDD 1.30%, VSS 1.92% (estimates) | runs/23 |
 | top power, sustained workload, TT | reported | 324.8 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 29.9 of which clock tree 6.6 | runs/23, `make power-levels-top` |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,957 synthesized | runs/23 |
 | top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), die 303,846 um2, channels of 11.340 to 11.934 um | runs/23, `make check-floorplan-top-final` |
 | top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 459 clones chained, SLVT 2.0% | runs/23, `make check-route-top` |
 | top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/18, `make scan-top` |
-| top routing | no violation | 0 detailed-route violations after 19 iterations, 1,929,622 um; sign-off's routing item and the sampled DRC windows pass | runs/23 |
+| top routing | no violation | before the ECO: 0 detailed-route violations after 19 iterations, 1,929,622 um, sign-off's routing item and the sampled DRC windows pass (runs/23); after it: 35,517 router markers from the lost patches (runs/24) | runs/23, runs/24 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -124,18 +130,17 @@ Note the following limits of these figures:
   at half their bits a cycle, and so does the logic that they feed. A
   macro that keeps its last read word would not switch them on idle cycles.
 
-Run 23's whole sign-off run gave the following at TT, over the sustained
-window (`make power-levels-top`):
+Run 23's whole sign-off run gave the following at TT, and the power item
+alone at SS on the same database, over the sustained window
+(`make power-levels-top`):
 
-| part | mW | share |
+| part | TT, mW | SS, mW |
 |---|---|---|
-| 16 tiles (12.53 mW each, their own run) | 200.52 | 61.7% |
-| 18 SRAMs (Liberty, plus 2 mW each; estimate) | 94.38 | 29.1% |
-| top cells | 29.86 | 9.2% |
-| of which the clock tree | 6.56 | 2.0% |
-| total | 324.76 | 100.0% |
-
-The slow corner's figure has not been run on the routed top.
+| 16 tiles (12.53 mW each, their own run at TT) | 200.52 | 200.52 |
+| 18 SRAMs (Liberty, plus 2 mW each; estimate) | 94.38 | 94.36 |
+| top cells | 29.86 | 25.04 |
+| of which the clock tree | 6.56 | 5.30 |
+| total | 324.76 | 319.92 |
 
 ## Tools
 
@@ -166,7 +171,7 @@ database, and rebuilds a stage when the content of its inputs changes:
 | target | result |
 |---|---|
 | `place-tile`, `place-top` | databases to placement, `report-*` their summary |
-| `route-tile`, `route-top` | clock tree, global and detailed route, filler, final database, netlist, SPEF and SDC |
+| `route-tile`, `route-top` | clock tree, global and detailed route, the top's ECO (`flow/tess_top/eco.tcl`), filler, final database, netlist, SPEF and SDC |
 | `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
 | `views-tile` | the tile's LEF abstract and a Liberty view per corner, each corner in a session of its own |
 | `update-views` | copies those views into `views/`, which the top is built with and sign-off holds equal to them |
@@ -194,14 +199,14 @@ target that feeds it a bad input and expects it to fail.
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
 earlier sessions; `check-floorplan-bad-keepout` in run 18). On the rebuilt
-top's routed database of run 23: `check-route-top` and
-`check-floorplan-top-final` pass, and `flat-timing` fails on setup and hold in
-func mode and on hold in shift mode, with the top's own figures (runs/23 and
-`signoff/pending`). There `make views-top` wrote every view from the routed
-top and its SPEF, and `check-views-top` passes on its abstract. `scan-top` and
-`xcheck-top-netlist` last ran on the routed top of run 18, before the rebuild.
-`mutant-reach` passes and `mutant-reach-bad` fails on both of its inputs, as
-it should (below).
+top's ECO database of run 24: `check-route-top`, `check-floorplan-top-final`,
+`scan-top`, `xcheck-top-netlist` and `check-views-top` pass, and
+`flat-timing` fails on setup in func mode and on hold at FF in both modes,
+with the top's own figures (runs/24 and `signoff/pending`). `make views-top
+update-views-top` wrote the top's views in `views/` from that database.
+`check-route-top`, `check-floorplan-top-final` and `flat-timing` ran on run
+23's database before the ECO as well (runs/23). `mutant-reach` passes and
+`mutant-reach-bad` fails on both of its inputs, as it should (below).
 
 ### Surviving mutants
 
