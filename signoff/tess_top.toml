@@ -103,6 +103,10 @@ lef = "views/tess_tile.lef"
 gds = "build/tess_tile/results/6_final.gds"
 lib = { slow = "views/tess_tile_slow.lib", fast = "views/tess_tile_fast.lib", typical = "views/tess_tile_typical.lib" }
 
+# signals and clocks up to M7; M8 and M9 carry the supply mesh
+[routing]
+top_layer = "M7"
+
 # hand-off views written by make views-top and committed by make update-views-top
 [[rebuilt]]
 committed = "views/tess_top.lef"
