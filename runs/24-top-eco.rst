@@ -177,8 +177,14 @@ failed for two causes in the stage itself, both visible in the reports:
   deck's 39,375 V1 enclosures by M2 come from the same loss.
 * The stage read the top's global-route layers (``flow/tess_top/route_layers.tcl``,
   M2 to M8 so that the global router keeps M7 open over the tiles) and routed
-  without narrowing them again, so the detailed router left M8 shapes by the
-  dispatch block (130 M8 markers in the DRC windows).
+  without narrowing them again, so the detailed router left 1,107 um of
+  signal wire on M8 (sign-off's ``wire_length_M8_um``; run 23: none), with
+  130 M8 markers in the DRC windows. Sign-off's routing item did not name it,
+  because the configuration gave no top layer. ``[routing] top_layer`` now
+  names M7 at the top and M6 in the tile (666e83d); the tile's routing item
+  passes with it, and the top's has not been run with it.
+  ``make check-floorplan-top-final`` reads the flow's routing-layer setting
+  and the pins, not the wires, so it passed on this database.
 
 Commit 7a8a4a8 saves the database before the extraction and calls
 ``limit_routing_layers`` before the route, as the route stage does. The
