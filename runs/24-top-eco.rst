@@ -30,7 +30,8 @@ What failed on the way
 
 The stage was tried on the routed tile (a copy of its database, with a hold
 margin of 12 ps to make it insert buffers) and on the top. Four versions
-failed, each for a cause that the final version avoids:
+came before the one above: three failed, each for a cause that it avoids, and
+one was stopped.
 
 =================================================  ======================================================
 version                                            result
