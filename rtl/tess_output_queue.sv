@@ -31,9 +31,6 @@ module tess_output_queue
   logic [WAVE_BITS-1:0] entry_2;
   logic [2:0]           entry_clock;
   logic [WAVE_BITS-1:0] load_data;
-  logic [2:0]           previous_head;
-  logic                 previous_valid;
-  logic                 transfer;
 
   // tail side: load the read data into the entry under the tail pointer
   assign load_data = load_bank ? bank_b_data : bank_a_data;
@@ -79,23 +76,48 @@ module tess_output_queue
     end
   end
 
-  // head side: wave_ready reaches only the head pointer and the entry valid bits
-  // The head pointer is one-hot so that each bit drives the output multiplexer's select directly, and the flow can
-  // clone it per column of the link.
-  assign head_valid = |(entry_valid & head);
+  // head side: register wave_ready at its pin and apply the transfer one cycle on
+  // head and entry_valid hold the state from before the last edge's transfer, and taken_head the entry to show if
+  // that offer was taken. The link's outputs choose between the two by link_ready alone, so the port behaves exactly
+  // as if wave_ready had updated the head pointer, while no logic or wire across the link lies before a register.
+  logic                 link_ready;
+  (* fsm_encoding = "none" *)
+  logic [2:0]           taken_head;
+  logic                 offered;
+  logic [2:0]           shown;
+  logic [2:0]           remaining;
+  logic                 transfer;
+
+  always_ff @(posedge clk) begin
+    link_ready <= wave_ready;
+  end
+
+  assign transfer = link_ready & offered;
+  assign shown = link_ready ? taken_head : head;
+  assign remaining = entry_valid & ~({3{transfer}} & head);
+
+  // drive the link from the two candidate heads
+  // Both head pointers are one-hot, so that each bit drives a multiplexer select and the flow can clone it per
+  // column of the link.
+  assign head_valid = link_ready ? |(entry_valid & taken_head) : |(entry_valid & head);
 
   always_comb begin
     for (int bit_index = 0; bit_index < WAVE_BITS; bit_index++) begin
-      head_data[bit_index] = (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
+      head_data[bit_index] = link_ready
+        ? (entry_0[bit_index] & taken_head[0]) | (entry_1[bit_index] & taken_head[1]) | (entry_2[bit_index] & taken_head[2])
+        : (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
     end
   end
-  assign transfer = head_valid & wave_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= 3'b001;
-    end else if (transfer) begin
-      head <= {head[1:0], head[2]};
+      taken_head <= 3'b001;
+      offered <= 1'b0;
+    end else begin
+      head <= shown;
+      taken_head <= head_valid ? {shown[1:0], shown[2]} : shown;
+      offered <= head_valid;
     end
   end
 
@@ -104,25 +126,21 @@ module tess_output_queue
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        entry_valid[i] <= (entry_valid[i] & ~(transfer & head[i])) | (load & (tail == 2'(i)));
+        entry_valid[i] <= remaining[i] | (load & (tail == 2'(i)));
       end
     end
   end
 
-  assign held = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign held = 2'(remaining[0]) + 2'(remaining[1]) + 2'(remaining[2]);
 
-  // find taken and stalled cycles from the head pointer one cycle later
+  // count taken and stalled offers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      previous_head <= 3'b001;
-      previous_valid <= 1'b0;
       wave_taken <= 1'b0;
       wave_stalled <= 1'b0;
     end else begin
-      previous_head <= head;
-      previous_valid <= head_valid;
-      wave_taken <= head != previous_head;
-      wave_stalled <= previous_valid & (head == previous_head);
+      wave_taken <= transfer;
+      wave_stalled <= offered & ~link_ready;
     end
   end
 
