@@ -98,16 +98,21 @@ module tess_output_queue
 
   // drive the link from the two candidate heads
   // Both head pointers are one-hot, so that each bit drives a multiplexer select and the flow can clone it per
-  // column of the link.
+  // column of the link. The two entry multiplexers are kept apart from the final select, so that link_ready meets
+  // each bit in one gate ahead of its output buffer rather than ahead of the entry multiplexers' 2,048-sink selects.
+  (* keep *) logic [WAVE_BITS-1:0] shown_data;
+  (* keep *) logic [WAVE_BITS-1:0] taken_data;
+
   assign head_valid = link_ready ? |(entry_valid & taken_head) : |(entry_valid & head);
 
   always_comb begin
     for (int bit_index = 0; bit_index < WAVE_BITS; bit_index++) begin
-      head_data[bit_index] = link_ready
-        ? (entry_0[bit_index] & taken_head[0]) | (entry_1[bit_index] & taken_head[1]) | (entry_2[bit_index] & taken_head[2])
-        : (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
+      shown_data[bit_index] = (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
+      taken_data[bit_index] = (entry_0[bit_index] & taken_head[0]) | (entry_1[bit_index] & taken_head[1])
+        | (entry_2[bit_index] & taken_head[2]);
     end
   end
+  assign head_data = link_ready ? taken_data : shown_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
