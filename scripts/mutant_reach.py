@@ -42,8 +42,10 @@ def divider_mutation(estimate):
 # vertex1 inverts the same bit where vertex 1 picks it, which lane 8 reaches at factor 64.
 # top24 is mutant 24: bit 53 of the prefix sums (bit 1 of the start of ring 5) stuck at 0 where the ring search
 # compares it with the triangle, not where it selects the ring start.
-# top26 is mutant 26: bit 1 of the digit estimate stuck at 0 in step 16 (the last) of coordinate 1's divider.
+# top25 is mutant 25: bit 1 of the digit estimate stuck at 0 in step 16 (the last) of coordinate 1's divider.
 # estimate1 holds the same bit at 1 instead, which lane 6 reaches.
+# top31 is mutant 31: bit 0 of vertex 2's divisor inverted at the output of stage 12, where only the exact test of
+# coordinates 4 and 5 reads it. divisor5 inverts bit 5 there instead, which lane 0 reaches.
 MUTATIONS = {
     "top14": {
         "rtl/tess_vertex.sv": [
@@ -66,8 +68,20 @@ MUTATIONS = {
         ],
         "rtl/tess_tile.sv": [("tess_ring_search u_ring_search (", "tess_ring_search_mutant u_ring_search (")],
     },
-    "top26": divider_mutation("(sum[8:5] + carry[8:5]) & {2'b11, ~STUCK, 1'b1}"),
+    "top25": divider_mutation("(sum[8:5] + carry[8:5]) & {2'b11, ~STUCK, 1'b1}"),
     "estimate1": divider_mutation("(sum[8:5] + carry[8:5]) | {2'b00, STUCK, 1'b0}"),
+    "top31": {
+        "rtl/tess_tile.sv": [
+            ("      .divisor(s12_divisor[c / 2]),\n",
+             "      .divisor(c / 2 == 2 ? {s12_divisor[2][5:1], ~s12_divisor[2][0]} : s12_divisor[c / 2]),\n"),
+        ],
+    },
+    "divisor5": {
+        "rtl/tess_tile.sv": [
+            ("      .divisor(s12_divisor[c / 2]),\n",
+             "      .divisor(c / 2 == 2 ? {~s12_divisor[2][5], s12_divisor[2][4:0]} : s12_divisor[c / 2]),\n"),
+        ],
+    },
 }
 
 SUMMARY = re.compile(r"^search: (\d+) triangles issued, (\d+) records compared, (\d+) model errors, (\d+) cycles differ$")
