@@ -155,7 +155,7 @@ The test command is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the model's self-check, the four-state simulation of both levels' RTL
-in Icarus, the reach searches for the top's mutants 14, 24 and 26 with their bad inputs
+in Icarus, the reach searches for the top's mutants 14, 24, 25 and 31 with their bad inputs
 (`make mutant-reach mutant-reach-bad`), the tile's flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and the floorplan and scan targets), and `signoff run --early` on the
@@ -190,7 +190,7 @@ target that feeds it a bad input and expects it to fail.
 | flat timing of both levels in OpenSTA, with the setup violators inside the tiles counted apart | `flat-timing` | `flat-timing-bad` |
 | the top's power by level from a sign-off run | `power-levels-top` | `power-levels-case` |
 | the top's abstract placed in an empty die, against its netlist's ports, VDD and VSS on M9, M1 to M7 blocked | `check-views-top` | `check-views-top-bad` |
-| every legal triangle of a tile through the tile and a copy with one of the top's mutants 14, 24 and 26 (Verilator) | `mutant-reach` | `mutant-reach-bad` |
+| every legal triangle of a tile through the tile and a copy with one of the top's mutants 14, 24, 25 and 31 (Verilator) | `mutant-reach` | `mutant-reach-bad` |
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
@@ -202,17 +202,27 @@ setup in func mode and on hold at FF in both modes, with the top's own
 figures (runs/25 and `signoff/pending`). `check-floorplan-top-final` fails on
 run 24's database, whose ECO left signal wire on M8. `make views-top
 update-views-top` wrote the top's views in `views/` from run 25's database.
-`mutant-reach` passes and `mutant-reach-bad` fails on each of its four
+`mutant-reach` passes and `mutant-reach-bad` fails on each of its five
 inputs, as it should (below).
 
 ### Surviving mutants
 
 Sign-off's mutant draws leave survivors that the bars allow for, and
-`signoff/pending` lists those not yet shown to be out of reach. The tile's
-survivor 16 lives through the tile bench's `test=sweep`, which issues every
-triangle of every factor from 1 to 64 and compares each record with the model
-(runs/16). The top's survivors 14, 24 and 26 sit inside single tiles and are
-each shown out of reach by an exhaustive search of that tile's triangles.
+`signoff/pending` lists a draw that misses its bar. The tile's survivor 16
+lives through the tile bench's `test=sweep`, which issues every triangle of
+every factor from 1 to 64 and compares each record with the model (runs/16).
+
+The top's draw changed with the output queue's registered `wave_ready`. On
+that RTL, `signoff run signoff/tess_top.toml --only
+lock,design,bench,mutants,coverage` catches 25 of 30 mutants over all modules
+(83.3%, against a bar of 85%), with one proved equivalent and one set aside.
+The earlier draw caught 26 of 30, and its caught mutant 25 was in the output
+queue, where the change removed its site. The `tess_top:mutants` row of
+`signoff/pending` carries the miss, so the item reads OPEN. The survivors
+are 14, 20, 24, 25 and 31.
+Survivors 14, 24, 25 and 31 sit inside single tiles and are each shown out of
+reach by an exhaustive search of that tile's triangles. Survivor 20, a lost
+column reset, survived the earlier draw as well and is taken up last.
 
 The dispatcher gives tile *l* the triangles 16*i* + *l* of every patch
 (`rtl/tess_dispatch.sv`), and each tile is a pipeline whose record depends
@@ -238,7 +248,7 @@ where the patch has fewer rings. When bit 1 of *S* is set, the compare reads
 the mutant acts. Both triangles then leave 0 or 1 modulo 4, while tile 14
 receives only triangles that leave 2.
 
-The top's mutant 26 holds bit 1 of the digit estimate at 0 in the last
+The top's mutant 25 holds bit 1 of the digit estimate at 0 in the last
 division step of coordinate 1 (vertex 0's v) in `u_tile_6`
 (`rtl/tess_divider_step.sv`, line 25, in `g_divide_12[1]`, `g_step[1]`). Of
 the estimates whose bit 1 it clears, only 1111 selects another digit, −1
@@ -254,6 +264,72 @@ only for legal ones:
   the same exact flag.
 * With digit 0 and 2*w* of 0 or more, the quotient is 2*q* and rounds to *q*.
   The mutant's 2*q* − 1 is then inexact and rounds up to *q* as well.
+
+The top's mutant 31 inverts bit 0 of vertex 2's divisor in `u_tile_0` as it
+leaves stage 12 (`s12_divisor[2]`, `rtl/tess_tile.sv`, line 638). Only the
+exact test of coordinates 4 and 5 reads that register
+(`rtl/tess_divider_correction.sv`, line 21), and the test decides the
+rounding only when the truncated quotient ends in 01. The divisor is a segment
+count with its leading one shifted to bit 6 and dropped
+(`rtl/tess_normalize.sv`), so bit 0 is set only for an odd count of 65 or
+more. Vertex 2 takes the inner ring's count, factor − 2 × ring − 2, or on an
+inward triangle the ring's own count, factor − 2 × ring
+(`rtl/tess_vertex.sv`), and the patch input clamps the factor at 64. The
+inner count wraps below zero only on a one-segment ring, where every vertex
+takes the ring's own count of 1. Bit 0 is therefore 0 for every legal
+triangle, and the mutant compares the final remainder with −(*D* + 1)
+instead of −*D*, where *D* is the divisor with its leading one:
+
+* A remainder of −*D* marks an exact quotient, which the mutant reads as
+  inexact. That changes the rounding only for a tie, where the coordinate is
+  an odd multiple of 2<sup>−15</sup>. The coordinate is a gap divided by at
+  most 64 segments, so it never is one.
+* A remainder of −(*D* + 1) would be read as exact. The correction steps the
+  quotient back by one unit, which is right only for final remainders from
+  −*D* up, so that remainder would already make the original tile's quotient
+  wrong.
+
+Bit 5 inverted in the same place is reached on tile 0 (below), so the search
+does see a change of the exact test.
+
+The top's mutant 20 holds `column_reset_n[5]` at 1 (`rtl/tess_reset.sv`,
+line 28), so tiles 10 and 11 (`rtl/tess_top.sv`, lines 361 and 373) never see
+the core reset. Inside the tile the reset reaches only the rank
+`s01_reset_n`, which clears the valid bits and, by running the record register
+during reset, returns `out_record` to zero (`rtl/tess_tile.sv`, lines 41 to
+58, 81 and 684 to 691). The top leaves every tile's `out_valid` open, so a
+record reaches the ports only through the staging banks. These write all 16
+records in the cycle that the staging's own delay line marks, 13 cycles after
+the dispatcher's `issued` (`rtl/tess_staging.sv`, lines 34 to 53). At that
+write, with or without the reset, a tile's record is the one for the triangle
+that it took with the wave, or zero where the wave left the lane empty. The
+mutant can therefore change a written record only where the reset clears a
+valid triangle of a wave that the delay line still writes, and that does not
+happen:
+
+* The north, south and column ranks are copies of one register
+  (`rtl/tess_reset.sv`, lines 24 to 29), and the tile's rank follows its
+  column one cycle later. When the tile clears a valid bit during a wave's
+  flight, the staging has already cleared that wave from its delay line, or
+  never took it in.
+* The one valid bit that the tile refuses while the staging takes the wave is
+  the one at the end of the first cycle after the ranks rise. The
+  dispatcher's `lane_valid` and `issued` are registers that hold their reset
+  value through that cycle (`rtl/tess_dispatch.sv`, lines 75 to 83 and 104 to
+  112), so no wave is issued in it.
+
+Triangles that only the mutant keeps were taken in cycles whose waves the
+staging never writes, and each of their records returns to zero a cycle after
+it leaves the pipeline. Mutant 20 is still not equivalent. From a power-up
+state in which tile 10 or 11 holds a non-zero record with its valid bits clear
+and its rank high, nothing runs the record register, and the record would go
+out in that lane of every wave that leaves the lane empty until the tile takes
+its first triangle. The benches cannot set that state. Sign-off's mutant runs
+start each register at 1 (Verilator's `+verilator+rand+reset+1`), where the
+set valid bits rewrite the record and return it to zero, and the argument
+above then holds as after any core reset. From Verilator's default start at 0
+the valid bits and the record are clear already. No input writes the record
+without a valid bit, and the bench may not reach inside the design.
 
 `make mutant-reach` runs `scripts/mutant_reach.py` once for each mutant. It
 builds the tile's RTL beside a copy with the mutant (`tb/mutant_reach_tb.sv`,
@@ -273,12 +349,16 @@ and expects each run to end on `SEARCH FAIL: mutant ... is reached`:
 | mutant 24, tile 14 (`make mutant-reach`) | 8,360 | 0 | SEARCH PASS |
 | mutant 24, every lane (`--lane 16`) | 134,144 | 60 (*S* − 2 and *S* − 1 at factors 2, 6 and every even factor from 10 to 64, lanes 0, 1, 4, 5, 8, 9, 12 and 13) | SEARCH FAIL |
 | mutant 24, lane 13 (`make mutant-reach-bad`) | 8,360 | 7 | SEARCH FAIL, as it should |
-| mutant 26, tile 6 (`make mutant-reach`) | 8,384 | 0 | SEARCH PASS |
-| mutant 26, every lane (`--lane 16`) | 134,144 | 0 | SEARCH PASS |
-| mutant 26's bit held at 1 instead, tile 6 (`make mutant-reach-bad`) | 8,384 | 2,025 (vertex 0's v only) | SEARCH FAIL, as it should |
+| mutant 25, tile 6 (`make mutant-reach`) | 8,384 | 0 | SEARCH PASS |
+| mutant 25, every lane (`--lane 16`) | 134,144 | 0 | SEARCH PASS |
+| mutant 25's bit held at 1 instead, tile 6 (`make mutant-reach-bad`) | 8,384 | 2,025 (vertex 0's v only) | SEARCH FAIL, as it should |
+| mutant 31, tile 0 (`make mutant-reach`) | 8,416 | 0 | SEARCH PASS |
+| mutant 31, every lane (`--lane 16`) | 134,144 | 0 | SEARCH PASS |
+| bit 5 of the same divisor inverted, tile 0 (`make mutant-reach-bad`) | 8,416 | 50 (vertex 2's u and v in the 20 printed, the first at factor 26, t = 96) | SEARCH FAIL, as it should |
 
-`make mutant-reach mutant-reach-bad` took 55 s for its seven searches at
-`MUTANT_REACH_JOBS=3`, about 9 s each, nearly all of it the Verilator build.
+`make mutant-reach mutant-reach-bad` took 67 s for its nine searches at
+`MUTANT_REACH_JOBS=3`, about 7.5 s each, nearly all of it the Verilator build.
+The two searches for mutant 31 add about 15 s to CI.
 The search takes one patch base a factor, because the base reaches only the
 index adder and the tile does not read the patch ID. Its table words come from
 the bench's package (`tb/tess_model_pkg.sv`) rather than from `tess_setup`,
