@@ -80,7 +80,9 @@ module tess_output_queue
   // head and entry_valid hold the state from before the last edge's transfer, and taken_head the entry to show if
   // that offer was taken. The link's outputs choose between the two by link_ready alone, so the port behaves exactly
   // as if wave_ready had updated the head pointer, while no logic or wire across the link lies before a register.
+  // link_ready_n, its complement, is kept as a net of its own, so that each bit's select is a single AND-OR gate.
   logic                 link_ready;
+  (* keep *) logic      link_ready_n;
   (* fsm_encoding = "none" *)
   logic [2:0]           taken_head;
   logic                 offered;
@@ -91,6 +93,7 @@ module tess_output_queue
   always_ff @(posedge clk) begin
     link_ready <= wave_ready;
   end
+  assign link_ready_n = ~link_ready;
 
   assign transfer = link_ready & offered;
   assign shown = link_ready ? taken_head : head;
@@ -98,41 +101,49 @@ module tess_output_queue
 
   // drive the link from the two candidate heads
   // Both head pointers are one-hot, so that each bit drives a multiplexer select and the flow can clone it per
-  // column of the link. The two entry multiplexers are kept apart from the final select, so that link_ready meets
-  // each bit in one gate ahead of its output buffer rather than ahead of the entry multiplexers' 2,048-sink selects.
-  (* keep *) logic [WAVE_BITS-1:0] shown_data;
-  (* keep *) logic [WAVE_BITS-1:0] taken_data;
-
-  assign head_valid = link_ready ? |(entry_valid & taken_head) : |(entry_valid & head);
+  // column of the link. The two entry multiplexers are kept apart from the final select, inverted as the cells give
+  // them, so that link_ready meets each bit in one gate ahead of its output buffer rather than ahead of the entry
+  // multiplexers' 2,048-sink selects. The valid bit of each candidate is registered for the same reason.
+  (* keep *) logic [WAVE_BITS-1:0] shown_data_n;
+  (* keep *) logic [WAVE_BITS-1:0] taken_data_n;
+  logic                 shown_valid;
+  logic                 taken_valid;
+  logic [2:0]           next_valid;
+  logic [2:0]           next_taken_head;
 
   always_comb begin
     for (int bit_index = 0; bit_index < WAVE_BITS; bit_index++) begin
-      shown_data[bit_index] = (entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1]) | (entry_2[bit_index] & head[2]);
-      taken_data[bit_index] = (entry_0[bit_index] & taken_head[0]) | (entry_1[bit_index] & taken_head[1])
-        | (entry_2[bit_index] & taken_head[2]);
+      shown_data_n[bit_index] = ~((entry_0[bit_index] & head[0]) | (entry_1[bit_index] & head[1])
+        | (entry_2[bit_index] & head[2]));
+      taken_data_n[bit_index] = ~((entry_0[bit_index] & taken_head[0]) | (entry_1[bit_index] & taken_head[1])
+        | (entry_2[bit_index] & taken_head[2]));
     end
   end
-  assign head_data = link_ready ? taken_data : shown_data;
+  assign head_data = ({WAVE_BITS{link_ready}} & ~taken_data_n) | ({WAVE_BITS{link_ready_n}} & ~shown_data_n);
+  assign head_valid = (link_ready & taken_valid) | (link_ready_n & shown_valid);
+
+  assign next_taken_head = head_valid ? {shown[1:0], shown[2]} : shown;
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      next_valid[i] = remaining[i] | (load & (tail == 2'(i)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= 3'b001;
       taken_head <= 3'b001;
       offered <= 1'b0;
+      entry_valid <= '0;
+      shown_valid <= 1'b0;
+      taken_valid <= 1'b0;
     end else begin
       head <= shown;
-      taken_head <= head_valid ? {shown[1:0], shown[2]} : shown;
+      taken_head <= next_taken_head;
       offered <= head_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      entry_valid <= '0;
-    end else begin
-      for (int i = 0; i < 3; i++) begin
-        entry_valid[i] <= remaining[i] | (load & (tail == 2'(i)));
-      end
+      entry_valid <= next_valid;
+      shown_valid <= |(next_valid & shown);
+      taken_valid <= |(next_valid & next_taken_head);
     end
   end
 
