@@ -115,7 +115,8 @@ report-tile: $(TILE)/reports/3_summary.txt
 LATE_SCRIPTS := flow/late.tcl $(STAGE_SCRIPTS)
 # A level's own clock scripts, which the tree stage sources (none at the tile), with the level's routing layers, since
 # the top's tree stage routes the tree to measure it (flow/tess_top/clock.tcl); the global-route stage takes them too
-level_clock_scripts = $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flow/$(1)/frame.tcl flow/$(1)/registers.tcl) \
+level_clock_scripts = $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flow/$(1)/frame.tcl flow/$(1)/registers.tcl \
+	flow/$(1)/link.tcl) \
 	$(if $(wildcard flow/$(1)/broadcast.tcl),flow/clone.tcl) \
 	$(wildcard flow/$(1)/route_layers.tcl)
 level_trim_scripts = $(call level_clock_scripts,$(1))
@@ -230,7 +231,7 @@ $(TOP)/db/2_4_pdn.odb: $(TOP)/stamps/2_4_pdn $(TOP)/db/2_3_tapcell.odb
 	$(call run_stage,tess_top,flow/tess_top/pdn.tcl,$(TOP)/db/2_3_tapcell.odb,$@,2_4_pdn,$(TOP_LIBERTY))
 
 $(TOP)/stamps/3_place: FORCE
-	$(call stamp,$@,flow/place.tcl flow/clone.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,flow/place.tcl flow/clone.tcl flow/tess_top/link.tcl $(STAGE_SCRIPTS))
 $(TOP)/db/3_place.odb: $(TOP)/stamps/3_place $(TOP)/db/2_4_pdn.odb
 	$(call run_stage,tess_top,flow/place.tcl,$(TOP)/db/2_4_pdn.odb,$@,3_place,$(TOP_LIBERTY))
 

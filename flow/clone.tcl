@@ -48,8 +48,9 @@ proc copy_scan_position {from to} {
 # With axis y the die is cut into bands from south to north instead.
 # The buffers and inverters that synthesis and placement put on the flop's net are removed. Sinks that took the
 # inverted value get it from an inverter beside their copy. The original keeps only its scan successor, and every copy
-# is placed at the centre of its sinks, so that each drives a short local net.
-proc clone_by_column {pattern columns {axis x}} {
+# is placed at the centre of its sinks, so that each drives a short local net. A master, where given, replaces the
+# flop's own in the copies.
+proc clone_by_column {pattern columns {axis x} {master ""}} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     if {$axis eq "x"} {
@@ -99,7 +100,8 @@ proc clone_by_column {pattern columns {axis x}} {
             }
             lassign $key column parity
             set suffix [expr {$parity ? "${column}_inverted" : $column}]
-            set clone [odb::dbInst_create $block [$flop getMaster] "${base}_clone_$suffix"]
+            set copy_master [expr {$master eq "" ? [$flop getMaster] : [[ord::get_db] findMaster $master]}]
+            set clone [odb::dbInst_create $block $copy_master "${base}_clone_$suffix"]
             foreach pin {CLK D SE SI} {
                 set source [[$flop findITerm $pin] getNet]
                 if {$source ne "NULL"} { [$clone findITerm $pin] connect $source }

@@ -5,6 +5,12 @@ source flow/chains.tcl
 load_stage $::env(STAGE_INPUT) SS signoff
 set block [ord::get_db_block]
 
+# Clock the link's ready register early, as the tree stage will (flow/tess_top/link.tcl)
+if {$design eq "tess_top"} {
+    source flow/tess_top/link.tcl
+    set_clock_latency [expr {-$link_ready_offset}] [get_pins u_output_queue/link_ready*/CLK]
+}
+
 # Place globally, driven by timing
 # The target density sits ten points above the utilization so that the placer spreads cells evenly. The placer's
 # own buffering is dropped, because the chains are restitched next and repair_design buffers afterwards. scan_en
@@ -28,17 +34,21 @@ puts [format "utilization before placement %.1f%%, target density %.2f" [expr {1
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
     -density $density -pad_left 1 -pad_right 1
 
-# Pull the output queue under the wave pins, then clone its head pointer by column of the link
+# Pull the output queue under the wave pins, then clone its head pointers by column of the link
 # The queue's entries share clock-gate, bank-select and head-select nets of 2,048 sinks, which draw the whole queue
 # to the middle of the die in global placement, and the placer's regions diverge (GPL-0305). Each bit's private
-# cone is moved under its pin instead. A head-pointer copy for each 7.2 um column then drives about 21 multiplexer
-# bits, under the 24 sinks that a register may drive. The bank select of the queue's load multiplexers is cloned
-# alike. The copies join the scan chains at the restitch below.
+# cone is moved under its pin instead. A copy of each head pointer for each 1.55 um column then drives about 10
+# multiplexer bits of the 320 um link, which keeps its path to the pins within the output budget. The copies are
+# SDFHx4, because an SDFHx1 took 143 ps into 16 fF and slowed the multiplexers with a 200 ps slew (runs/26). The
+# bank select of the queue's load multiplexers is cloned for each 2.4 um column, under the 24 sinks that a register
+# may drive. The copies join the scan chains at the restitch below. link_ready's sinks get a designed tree
+# (flow/tess_top/link.tcl).
 source flow/clone.tcl
 if {$design eq "tess_top"} {
     pull_cones_to_ports {^wave_data\\?\[} 4 3
-    clone_by_column {^u_output_queue/head\\\[} 96
-    clone_by_column {^u_staging/read_bank\$} 96
+    clone_by_column {^u_output_queue/(taken_)?head\\\[} 448 x SDFHx4_ASAP7_75t_L
+    clone_by_column {^u_staging/read_bank\$} 288
+    distribute_link_ready
 }
 
 # Clone the tile's triangle register by band

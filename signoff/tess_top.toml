@@ -40,6 +40,11 @@ name = "*clk"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# wave_ready's registers, clocked ahead of the registers' mean (flow/tess_top/link.tcl)
+[[timing.offset]]
+name = ["u_output_queue/link_ready*"]
+reason = "link_ready and link_ready_n sample wave_ready beside its pin and select every wave_data bit across the 320 um link, so they are clocked about 165 ps ahead of the registers' mean: their input path is one buffer long, and their outputs need the time for the select's wire"
+
 # interfaces in scan shift, at their functional budgets
 [[timing.port]]
 name = "patch_*"

@@ -27,8 +27,10 @@ proc rename_scan_segments {} {
 # Returns the macros' clock pins, the register groups, and the nets on which the builder grows the local trees.
 source flow/tess_top/frame.tcl
 source flow/tess_top/registers.tcl
+source flow/tess_top/link.tcl
 proc detach_sram_clocks {} {
     rename_scan_segments
+    detach_link_ready
     # Drive each broadcast bit's tiles from a buffer above their column (flow/tess_top/broadcast.tcl)
     distribute_by_tile_column
     set pins [detach_macro_clocks]
@@ -221,13 +223,14 @@ proc meet_arrivals {targets clock} {
 # Finish the top's tree after the tree builder: build the frame for the macros and balance it (flow/tess_top/frame.tcl)
 # The tile's registers must see clk when the top's do, so the tile pins are brought to the registers' mean arrival
 # less the tile's insertion delay, and the SRAMs to 50 ps ahead of the registers (R4). axi_clk, related to clk with
-# aligned edges, is delayed at its root to clk's mean arrival.
+# aligned edges, is delayed at its root to clk's mean arrival. link_ready is clocked early (flow/tess_top/link.tcl).
 proc attach_sram_clocks {detached} {
     set roots [build_frame]
     set_propagated_clock [all_clocks]
     measure_route_offsets [lindex $detached 1]
     balance_register_groups [lindex $detached 1]
     balance_frame $roots
+    attach_link_ready
 }
 
 # Delay axi_clk at its root until its registers' mean arrival meets that of clk

@@ -136,13 +136,15 @@ foreach inst [$block getInsts] {
     $blockage setSoft
 }
 
-# Place the wave link on the south edge, each lane under its staging macro in lane order
-# wave_valid and wave_ready take the gap at the centre, between lanes 7 and 8.
+# Place the wave link on the south edge in lane order, 20 um a lane about the centre
+# link_ready's select must reach every wave_data bit from the centre within the output budget, so the link spans
+# 320 um rather than the staging row's 692 um (R3). wave_valid and wave_ready take the gap between lanes 7 and 8.
+set link_slot 20.0
 for {set lane 0} {$lane < 16} {incr lane} {
     set names {}
     for {set bit [expr {128 * $lane}]} {$bit < 128 * ($lane + 1)} {incr bit} { lappend names "wave_data\[$bit\]" }
-    set slot_left [expr {$margin + $lane * $slot_width}]
-    place_edge_pins south $names M5 [expr {$slot_left + 1.0}] [expr {$slot_left + $slot_width - 1.0}]
+    set slot_left [expr {$centre + ($lane - 8) * $link_slot}]
+    place_edge_pins south $names M5 [expr {$slot_left + 1.0}] [expr {$slot_left + $link_slot - 1.0}]
 }
 # rst_n stands beside them, because it gates wave_valid within the link's output budget.
 place_edge_pins south {wave_valid rst_n wave_ready} M5 [expr {$centre - 0.9}] [expr {$centre + 0.9}]

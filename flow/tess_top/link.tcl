@@ -1,0 +1,174 @@
+# Wave link ready registers
+
+# link_ready and link_ready_n sample wave_ready beside its pin and select every wave_data bit across the link. They
+# are clocked ahead of the registers' mean, so that the slack of their one-buffer input path goes to their outputs,
+# whose selects cross up to 160 um of the link. Sign-off lists them as registers clocked apart for pin timing.
+set link_ready_offset 165.0
+
+proc link_ready_registers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match u_output_queue/link_ready* [$inst getName]]} { lappend found $inst }
+    }
+    if {![llength $found]} { stop "no link_ready register in the design" }
+    return $found
+}
+
+# Take the registers' clock pins off clk, so that no register tap takes them
+proc detach_link_ready {} {
+    set ::link_ready_pins {}
+    foreach inst [link_ready_registers] {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        lappend ::link_ready_pins $iterm
+    }
+}
+
+# Clock each register from the nearest register clock buffer that is early enough, then delay it to its target
+# A source at least 50 ps ahead of the target leaves room for the wire and one delay buffer.
+proc attach_link_ready {} {
+    estimate_parasitics -placement
+    set target [expr {[register_mean_arrival clk] - $::link_ready_offset}]
+    set sources {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_register_} [$inst getName]]} continue
+        set arrival [estimated_clock_arrival [$inst getName]/Y clk]
+        if {$arrival <= $target - 50.0} { lappend sources [concat [iterm_xy [$inst findITerm Y]] [list $inst $arrival]] }
+    }
+    if {![llength $sources]} { stop "no register clock buffer reaches [format %.1f $target] ps early enough" }
+    set targets {}
+    foreach iterm $::link_ready_pins {
+        lassign [iterm_xy $iterm] x y
+        set best {}
+        foreach source $sources {
+            lassign $source source_x source_y
+            set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [concat [list $distance] $source] }
+        }
+        lassign $best distance source_x source_y inst arrival
+        $iterm connect [[$inst findITerm Y] getNet]
+        set name [[$iterm getInst] getName]
+        puts [format "link_ready: %s clocked from %s (%.1f ps), %.1f um away, target %.1f ps" $name [$inst getName] \
+            $arrival [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}] $target]
+        lappend targets "$name,CLK" $target
+    }
+    meet_arrivals $targets clk
+}
+
+proc link_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put a new buffer or inverter at a point, driving a new net of its own name
+proc link_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm Y] connect [odb::dbNet_create $block "${name}_out"]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Drive each link_ready register's sinks from a designed tree
+# The buffers that synthesis put on the nets are removed. link_ready and link_ready_n, both SDFHx4, stand at the
+# wave_ready pin, and from each a trunk of BUFx16f repeaters every 60 um runs east and west along the queue rows.
+# Each repeater feeds two taps, one for each half of its segment, and a tap feeds a leaf buffer under every 1.8 um
+# column of sinks, so that the trunk carries no sink load. With 40 um segments, one tap a segment and 3.6 um
+# leaves, the far bit arrived 520 ps after the register's clock at placement (runs/26). Sinks that took the
+# inverted value hang on inverting leaves. Each register's scan successor stays on its output.
+proc distribute_link_ready {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    set pin_box [[lindex [[$block findBTerm wave_ready] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set index 0
+    foreach register [link_ready_registers] {
+        regexp {link_ready\w*?(?=\$|$)} [$register getName] base
+        distribute_register $register $base [expr {$pin_x + (2 * $index - 1) * 1000}] \
+            [expr {[$core yMin] + (6 + 2 * $index) * $row}]
+        incr index
+    }
+}
+
+proc distribute_register {register base pin_x trunk_y} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set row [expr {round(0.27 * $micron)}]
+    set half [expr {30 * $micron}]
+    set column_width [expr {1.8 * $micron}]
+    $register swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
+    set net [[$register findITerm QN] getNet]
+    lassign [sinks_through_buffers $net] leaves passed
+
+    # Detach the sinks and remove synthesis's buffers
+    foreach leaf $leaves { [lindex $leaf 0] disconnect }
+    foreach inst $passed {
+        set driven [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$driven ne "NULL" && [llength [$driven getITerms]] == 0 && [llength [$driven getBTerms]] == 0} {
+            odb::dbNet_destroy $driven
+        }
+    }
+
+    # Place the register and the trunk's root at the pin
+    $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] [expr {[$core yMin] + 2 * $row}]
+    $register setPlacementStatus PLACED
+    set root [link_buffer ${base}_root BUFx16f_ASAP7_75t_L $pin_x [expr {[$core yMin] + 4 * $row}]]
+    [$root findITerm A] connect $net
+
+    # Group the sinks by column and parity under leaf buffers
+    set groups [dict create]
+    foreach leaf $leaves {
+        lassign $leaf iterm parity
+        if {[[$iterm getMTerm] getName] eq "SI" && !$parity} {
+            $iterm connect $net
+            continue
+        }
+        lassign [link_xy $iterm] x y
+        dict lappend groups "[expr {int(($x - [$core xMin]) / $column_width)}] $parity" $iterm
+    }
+    set halves [dict create]
+    set count 0
+    dict for {key members} $groups {
+        lassign $key column parity
+        set xs [lmap iterm $members { lindex [link_xy $iterm] 0 }]
+        set ys [lmap iterm $members { lindex [link_xy $iterm] 1 }]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set master [expr {$parity ? "INVx6_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+        set leaf [link_buffer ${base}_leaf_$count $master $x $y]
+        foreach iterm $members { $iterm connect [[$leaf findITerm Y] getNet] }
+        set side [expr {$x < $pin_x ? "west" : "east"}]
+        dict lappend halves "$side [expr {abs($x - $pin_x) / $half}]" [$leaf findITerm A]
+        incr count
+    }
+    puts "$base: [llength $leaves] sinks under $count leaf buffers, [llength $passed] buffers removed"
+
+    # Run the trunk each way, a repeater a segment and a tap a half segment
+    foreach side {west east} {
+        set sign [expr {$side eq "west" ? -1 : 1}]
+        set last -1
+        dict for {key inputs} $halves {
+            if {[lindex $key 0] eq $side} { set last [expr {max($last, [lindex $key 1] / 2)}] }
+        }
+        set source [[$root findITerm Y] getNet]
+        for {set index 0} {$index <= $last} {incr index} {
+            set x [expr {$pin_x + $sign * (2 * $index * $half + $half / 2)}]
+            set repeater [link_buffer ${base}_${side}_$index BUFx16f_ASAP7_75t_L $x $trunk_y]
+            [$repeater findITerm A] connect $source
+            set source [[$repeater findITerm Y] getNet]
+            foreach part {0 1} {
+                set key "$side [expr {2 * $index + $part}]"
+                if {![dict exists $halves $key]} continue
+                set tap [link_buffer ${base}_${side}_${index}_tap_$part BUFx12f_ASAP7_75t_L \
+                    [expr {$pin_x + $sign * ((2 * $index + $part) * $half + $half / 2)}] [expr {$trunk_y + $row}]]
+                [$tap findITerm A] connect $source
+                foreach input [dict get $halves $key] { $input connect [[$tap findITerm Y] getNet] }
+            }
+        }
+        puts "$base: [expr {$last + 1}] repeaters $side"
+    }
+}
