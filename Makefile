@@ -31,7 +31,7 @@ STAGE_SCRIPTS := flow/setup.tcl flow/pins.tcl flow/chains.tcl
 
 .PHONY: update-views route-tile gds-tile route-top gds-top views-tile signoff signoff-tile signoff-top own-checks
 .PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top floorplan-top place-top report-top \
-	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-mutants ci-early ci clean-tile clean-top FORCE
+	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-mutants ci-queue ci-early ci clean-tile clean-top FORCE
 
 all: report-tile report-top
 
@@ -283,8 +283,8 @@ check-top: $(TOP)/db/3_place.odb
 
 ci-place-tile: check-tile
 
-# Continuous integration: function checks, the model, the mutant reach search, the tile through placement and the early
-# constraint checks
+# Continuous integration: function checks, the model, the mutant reach search, the output queue's equivalence, the tile
+# through placement and the early constraint checks
 CI := $(BUILD)/ci
 SIGNOFF_JOBS := 8
 
@@ -303,7 +303,9 @@ ci-xcheck: xcheck-tile-rtl xcheck-top-rtl
 
 ci-mutants: mutant-reach mutant-reach-bad
 
-ci: ci-model ci-function ci-xcheck ci-mutants ci-place-tile ci-early
+ci-queue: queue-equiv queue-equiv-bad
+
+ci: ci-model ci-function ci-xcheck ci-mutants ci-queue ci-place-tile ci-early
 
 # Whole sign-off of both levels from a clean checkout, with the project's own scripts
 # The tile's run stays in build/signoff/tess_tile, where the top's check of levels reads it. Use make -k to go on past
@@ -325,11 +327,12 @@ clean-top:
 
 FORCE:
 
-# Project scripts: scan shift, four-state simulation, post-route checks, flat timing, mutant reach, power by level and
-# the top's hand-off views
+# Project scripts: scan shift, four-state simulation, post-route checks, flat timing, mutant reach, the output queue's
+# equivalence, power by level and the top's hand-off views
 include mk/scan.mk
 include mk/checks.mk
 include mk/mutants.mk
+include mk/queue.mk
 include mk/power.mk
 include mk/views_top.mk
 
