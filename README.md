@@ -156,7 +156,8 @@ The test command is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the model's self-check, the four-state simulation of both levels' RTL
 in Icarus, the reach searches for the top's mutants 14, 24 and 26 with their bad inputs
-(`make mutant-reach mutant-reach-bad`), the tile's flow through global placement with its checks
+(`make mutant-reach mutant-reach-bad`), the output queue's equivalence proof with its bad inputs
+(`make queue-equiv queue-equiv-bad`), the tile's flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and the floorplan and scan targets), and `signoff run --early` on the
 placed tile and on the top. `.ci/run` installs what it needs and calls it.
@@ -191,6 +192,7 @@ target that feeds it a bad input and expects it to fail.
 | the top's power by level from a sign-off run | `power-levels-top` | `power-levels-case` |
 | the top's abstract placed in an empty die, against its netlist's ports, VDD and VSS on M9, M1 to M7 blocked | `check-views-top` | `check-views-top-bad` |
 | every legal triangle of a tile through the tile and a copy with one of the top's mutants 14, 24 and 26 (Verilator) | `mutant-reach` | `mutant-reach-bad` |
+| the output queue's ports against the queue before the `wave_ready` retiming, an unbounded proof at full width (Yosys and ABC) | `queue-equiv` | `queue-equiv-bad` |
 
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
@@ -203,7 +205,8 @@ figures (runs/25 and `signoff/pending`). `check-floorplan-top-final` fails on
 run 24's database, whose ECO left signal wire on M8. `make views-top
 update-views-top` wrote the top's views in `views/` from run 25's database.
 `mutant-reach` passes and `mutant-reach-bad` fails on each of its four
-inputs, as it should (below).
+inputs, as it should (below). `queue-equiv` passes, and `queue-equiv-bad` and
+`queue-equiv-no-rule` fail on each of their inputs, as they should (below).
 
 ### Surviving mutants
 
@@ -284,14 +287,82 @@ index adder and the tile does not read the patch ID. Its table words come from
 the bench's package (`tb/tess_model_pkg.sv`) rather than from `tess_setup`,
 and the lane order is read from the dispatcher's RTL, not simulated in the top.
 
+### Output queue equivalence
+
+The output queue registers `wave_ready` at its pin (R3). Its head pointer and
+valid bits hold the state from before the last edge's transfer, a second
+one-hot pointer (`taken_head`) holds the entry to show if that offer was
+taken, and the registered `link_ready` chooses between the two at the ports.
+`make queue-equiv` proves that the ports of this queue
+(`rtl/tess_output_queue.sv`) equal those of the queue before the retiming
+(`tests/cases/tess_output_queue_direct.sv`) in every cycle after the first
+clock edge with `reset_n` low. The proof covers every sequence of `load`,
+`load_bank`, `bank_a_data`, `bank_b_data` and `wave_ready` in which `load`
+stays low while `held` is 3, as `tess_staging` keeps it, with `scan_en` at 0
+and all 2,048 data bits.
+
+`scripts/queue_equiv.tcl` reads both queues into the miter
+`tb/queue_equiv_miter.sv` with Yosys, and the entry gates with the project's
+cell model (`tb/models/asap7_clock_gate.v`). `clk2fflogic` then steps every
+register and every gate latch on one global clock, with the clock as a free
+input, so an entry loads only on an edge of its own gated clock. Every
+register starts at zero. Loads before the first reset can give the entries and
+the tail pointer any contents that both queues share, so the zero start loses
+no case. The miter's output `fails` is raised when a port differs after reset,
+or when the registers leave their relation: equal tail pointers, entries and
+gate latches in both queues, the direct queue's valid entries running from its
+head pointer to its tail pointer, and the retimed head pointer and valid bits
+lagging the direct ones by the last edge's transfer. ABC's `dprove` must prove
+`fails` low in every cycle (`Networks are equivalent`), and an undecided proof
+fails the check. When the proof fails, the counterexample is replayed in Yosys
+and printed a cycle a row. The ports are proved on their own when that
+counterexample ends before they differ, and the check ends on the cycle of the
+first port difference.
+
+`make queue-equiv-bad` runs the check on three mutants of the queue, which
+`sed` writes from `tests/cases/queue_mutant_*.sed` into
+`build/queue_equiv/bad/`, and expects each run to end on a port difference.
+The gate mutant changes only the enable of entry 0's clock gate, so the check
+finds it only because the entries are gated in the model. `make
+queue-equiv-no-rule` runs the check with `load` free of the held rule and
+expects a port difference as well.
+
+| run | result | time |
+|---|---|---|
+| `make queue-equiv` | QUEUE EQUIV PASS: induction closes at K = 1 on 14,422 latches (8,243 after latch correspondence) | 24 to 26 s |
+| `scripts/queue_equiv.tcl` with `QUEUE_ENGINE=sat` (`sat -tempinduct`, MiniSat) | QUEUE EQUIV PASS: base case and induction step at length 1 | 594 s |
+| mutant `stalled`, `wave_stalled` raised on a taken offer (`make queue-equiv-bad`) | QUEUE EQUIV FAIL: `wave_stalled` 0 and 1 in cycle 5 of the trace, as it should | 41 to 47 s for the three at once |
+| mutant `taken`, `taken_head` not rotated | QUEUE EQUIV FAIL: `head_valid` 0 and 1 in cycle 5, as it should | |
+| mutant `gate`, entry 0's gate enabled without a load | QUEUE EQUIV FAIL: `head_data` differs in cycle 2, as it should | |
+| the queue without the held rule (`make queue-equiv-no-rule`) | QUEUE EQUIV FAIL: `held` 3 and 2 in cycle 20, as it should | 98 s |
+
+The held rule is needed. When `load` is asserted while `held` is 3 and the
+head wave is taken in the same cycle, the direct queue reloads the entry that
+empties and keeps three waves. The retimed queue clears that entry's valid bit
+one cycle later and keeps two, so the loaded wave is lost. The trace of
+`queue-equiv-no-rule` ends this way: `held` is 3 in both queues in cycle 19,
+with `load` and `wave_ready` high, and 3 and 2 in cycle 20. `tess_staging`
+drops such a read (`read_dropped`), so the difference cannot arise in the top.
+
+You can run the same proof in Yosys's own `sat -tempinduct` instead of ABC by
+setting `QUEUE_ENGINE=sat`, which takes about ten minutes. `make ci` runs
+`queue-equiv` and `queue-equiv-bad`, about 70 s together, and leaves out
+`queue-equiv-no-rule` and the `sat` engine for their run times.
+Scan mode (`scan_en` high) is not compared. The check reads RTL, not the
+synthesized netlist, and the gates follow the project's model from the
+Liberty statetable rather than the kit's own model. The relation names
+internal registers of both queues, so a renamed register stops the check at
+elaboration, where it fails. The traces of the bad inputs come from ABC's
+random simulation and are not the shortest.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM's simulation model |
-| `tb/` | the tile and top testbenches, the harness of the mutant reach search and the bench's model package |
+| `tb/` | the tile and top testbenches, the harness of the mutant reach search, the output queue's equivalence miter and the bench's model package |
 | `model/` | the reference model in exact arithmetic and the vector generator |
-| `tests/cases/` | vectors generated by `model/make_vectors.py` |
+| `tests/cases/` | vectors generated by `model/make_vectors.py`, the bad inputs of the own checks, and the output queue before the `wave_ready` retiming, which `make queue-equiv` compares with |
 | `constraints/` | SDC per level and mode |
 | `flow/`, `scripts/`, `Makefile` | synthesis settings, own flow stages and checks; `scripts/trials/` holds trial scripts that make does not call |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
