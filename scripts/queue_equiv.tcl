@@ -164,7 +164,7 @@ set engine [expr {[info exists ::env(QUEUE_ENGINE)] ? $::env(QUEUE_ENGINE) : "ab
 if {$engine eq "abc"} {
   lassign [prove_output $work fails ports_differ] verdict rows
 } elseif {$engine eq "sat"} {
-  # The induction step at full width takes about ten minutes in sat's MiniSat.
+  # The induction step at full width takes 10 to 12 minutes in sat's MiniSat.
   puts "queue-equiv: proving that fails stays low, sat -tempinduct"
   yosys tee -q -o $work/induction.txt sat -tempinduct -set-init-zero -prove fails 0 -maxsteps 4
   set report [read_text $work/induction.txt]

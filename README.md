@@ -330,7 +330,7 @@ expects a port difference as well.
 | run | result | time |
 |---|---|---|
 | `make queue-equiv` | QUEUE EQUIV PASS: induction closes at K = 1 on 14,422 latches (8,243 after latch correspondence) | 24 to 26 s |
-| `scripts/queue_equiv.tcl` with `QUEUE_ENGINE=sat` (`sat -tempinduct`, MiniSat) | QUEUE EQUIV PASS: base case and induction step at length 1 | 594 s |
+| `scripts/queue_equiv.tcl` with `QUEUE_ENGINE=sat` (`sat -tempinduct`, MiniSat) | QUEUE EQUIV PASS: base case and induction step at length 1 | 594 and 692 s in two runs |
 | mutant `stalled`, `wave_stalled` raised on a taken offer (`make queue-equiv-bad`) | QUEUE EQUIV FAIL: `wave_stalled` 0 and 1 in cycle 5 of the trace, as it should | 41 to 47 s for the three at once |
 | mutant `taken`, `taken_head` not rotated | QUEUE EQUIV FAIL: `head_valid` 0 and 1 in cycle 5, as it should | |
 | mutant `gate`, entry 0's gate enabled without a load | QUEUE EQUIV FAIL: `head_data` differs in cycle 2, as it should | |
@@ -345,7 +345,7 @@ with `load` and `wave_ready` high, and 3 and 2 in cycle 20. `tess_staging`
 drops such a read (`read_dropped`), so the difference cannot arise in the top.
 
 You can run the same proof in Yosys's own `sat -tempinduct` instead of ABC by
-setting `QUEUE_ENGINE=sat`, which takes about ten minutes. `make ci` runs
+setting `QUEUE_ENGINE=sat`, which takes 10 to 12 minutes. `make ci` runs
 `queue-equiv` and `queue-equiv-bad`, about 70 s together, and leaves out
 `queue-equiv-no-rule` and the `sat` engine for their run times.
 Scan mode (`scan_en` high) is not compared. The check reads RTL, not the
