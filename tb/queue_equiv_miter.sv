@@ -92,7 +92,7 @@ module queue_equiv_miter
 
   // relate the retimed head side to the direct one
   // The retimed head pointer and valid bits lag the direct ones by the transfer at the last edge, which the retimed
-  // queue keeps in link_ready and offered.
+  // queue keeps in link_ready and offered. Its registered valid bits of both candidate heads follow from them.
   function automatic logic [2:0] rotate(input logic [2:0] pointer);
     return {pointer[1:0], pointer[2]};
   endfunction
@@ -130,7 +130,9 @@ module queue_equiv_miter
     && retimed.taken_head == (retimed.offered ? rotate(retimed.head) : retimed.head)
     && retimed_shown == direct.head
     && retimed.remaining == direct.entry_valid
-    && retimed.entry_valid == (direct.entry_valid | ({3{retimed_transfer}} & retimed.head));
+    && retimed.entry_valid == (direct.entry_valid | ({3{retimed_transfer}} & retimed.head))
+    && retimed.shown_valid == |(retimed.entry_valid & retimed.head)
+    && retimed.taken_valid == |(retimed.entry_valid & retimed.taken_head);
 
   // fail on a port difference after reset, or on a register that leaves the relation
   // The control and data terms are kept apart because ABC's induction then takes about a fifth of the time.
