@@ -124,5 +124,6 @@ check_placement
 
 # Connect the supplies of every cell that placement added
 global_connect
+if {$design eq "tess_top"} { fix_link_ready_trees }
 
 save_stage $::env(STAGE_OUTPUT)

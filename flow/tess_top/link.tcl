@@ -73,11 +73,13 @@ proc link_buffer {name master x y} {
 # Drive each link_ready register's sinks from a designed tree
 # The buffers that synthesis put on the nets are removed. link_ready and link_ready_n, both SDFHx4, stand at the
 # wave_ready pin, and from each a trunk of BUFx16f repeaters every 60 um runs east and west along the queue rows.
-# Each repeater feeds two taps, one for each half of its segment, and a tap feeds a leaf buffer under every 1.8 um
-# column of sinks, so that the trunk carries no sink load. With 40 um segments, one tap a segment and 3.6 um
+# Each repeater feeds four taps, one for each quarter of its segment, and a tap feeds a leaf buffer under every
+# 1.8 um column of sinks, so that the trunk carries no sink load and no buffer drives more than the flow's fanout
+# limit of 24. With two taps a segment, repair split a tap's 33 leaves behind a BUFx3 of 182 ps (runs/26). With 40 um segments, one tap a segment and 3.6 um
 # leaves, the far bit arrived 520 ps after the register's clock at placement (runs/26). Sinks that took the
 # inverted value hang on inverting leaves. Each register's scan successor stays on its output.
 proc distribute_link_ready {} {
+    set ::link_ready_tree {}
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
@@ -97,7 +99,7 @@ proc distribute_register {register base pin_x trunk_y} {
     set micron [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set row [expr {round(0.27 * $micron)}]
-    set half [expr {30 * $micron}]
+    set quarter [expr {15 * $micron}]
     set column_width [expr {1.8 * $micron}]
     $register swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
     set net [[$register findITerm QN] getNet]
@@ -118,6 +120,7 @@ proc distribute_register {register base pin_x trunk_y} {
     $register setPlacementStatus PLACED
     set root [link_buffer ${base}_root BUFx16f_ASAP7_75t_L $pin_x [expr {[$core yMin] + 4 * $row}]]
     [$root findITerm A] connect $net
+    lappend ::link_ready_tree [$net getName]
 
     # Group the sinks by column and parity under leaf buffers
     set groups [dict create]
@@ -130,7 +133,7 @@ proc distribute_register {register base pin_x trunk_y} {
         lassign [link_xy $iterm] x y
         dict lappend groups "[expr {int(($x - [$core xMin]) / $column_width)}] $parity" $iterm
     }
-    set halves [dict create]
+    set quarters [dict create]
     set count 0
     dict for {key members} $groups {
         lassign $key column parity
@@ -142,33 +145,52 @@ proc distribute_register {register base pin_x trunk_y} {
         set leaf [link_buffer ${base}_leaf_$count $master $x $y]
         foreach iterm $members { $iterm connect [[$leaf findITerm Y] getNet] }
         set side [expr {$x < $pin_x ? "west" : "east"}]
-        dict lappend halves "$side [expr {abs($x - $pin_x) / $half}]" [$leaf findITerm A]
+        dict lappend quarters "$side [expr {abs($x - $pin_x) / $quarter}]" [$leaf findITerm A]
         incr count
     }
     puts "$base: [llength $leaves] sinks under $count leaf buffers, [llength $passed] buffers removed"
 
-    # Run the trunk each way, a repeater a segment and a tap a half segment
+    # Run the trunk each way, a repeater a segment and a tap a quarter segment
+    # The nets from the root to the leaves are kept from repair at once, the register's own net after the restitch.
+    set fixed {}
     foreach side {west east} {
         set sign [expr {$side eq "west" ? -1 : 1}]
         set last -1
-        dict for {key inputs} $halves {
-            if {[lindex $key 0] eq $side} { set last [expr {max($last, [lindex $key 1] / 2)}] }
+        dict for {key inputs} $quarters {
+            if {[lindex $key 0] eq $side} { set last [expr {max($last, [lindex $key 1] / 4)}] }
         }
         set source [[$root findITerm Y] getNet]
+        lappend fixed $source
         for {set index 0} {$index <= $last} {incr index} {
-            set x [expr {$pin_x + $sign * (2 * $index * $half + $half / 2)}]
+            set x [expr {$pin_x + $sign * (4 * $index * $quarter + $quarter / 2)}]
             set repeater [link_buffer ${base}_${side}_$index BUFx16f_ASAP7_75t_L $x $trunk_y]
             [$repeater findITerm A] connect $source
             set source [[$repeater findITerm Y] getNet]
-            foreach part {0 1} {
-                set key "$side [expr {2 * $index + $part}]"
-                if {![dict exists $halves $key]} continue
+            foreach part {0 1 2 3} {
+                set key "$side [expr {4 * $index + $part}]"
+                if {![dict exists $quarters $key]} continue
                 set tap [link_buffer ${base}_${side}_${index}_tap_$part BUFx12f_ASAP7_75t_L \
-                    [expr {$pin_x + $sign * ((2 * $index + $part) * $half + $half / 2)}] [expr {$trunk_y + $row}]]
+                    [expr {$pin_x + $sign * ((4 * $index + $part) * $quarter + $quarter / 2)}] [expr {$trunk_y + $row}]]
                 [$tap findITerm A] connect $source
-                foreach input [dict get $halves $key] { $input connect [[$tap findITerm Y] getNet] }
+                foreach input [dict get $quarters $key] { $input connect [[$tap findITerm Y] getNet] }
+                lappend fixed [[$tap findITerm Y] getNet]
             }
+            lappend fixed $source
         }
         puts "$base: [expr {$last + 1}] repeaters $side"
     }
+    foreach net [lsort -unique $fixed] { $net setDoNotTouch 1 }
+}
+
+# Keep later repairs off the registers' own nets
+# Hold repair then delays the near leaves instead of the root, where the tree stage had put two hold buffers (72 ps)
+# in front of every bit (runs/26). The chains are restitched first, since a scan successor hangs on these nets.
+proc fix_link_ready_trees {} {
+    set block [ord::get_db_block]
+    foreach name $::link_ready_tree {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { stop "link_ready tree net $name is gone after repair" }
+        $net setDoNotTouch 1
+    }
+    puts "link_ready: [llength $::link_ready_tree] register nets kept from repair"
 }
