@@ -50,8 +50,9 @@ is closed when its test or run passed. An open row names its key in
        184 ps remain against 200 to 240 ps of wire and fan-out.
      - serious
      - Three-entry output queue, loaded under a registered tail pointer and
-       read through a 3:1 multiplexer under a registered head pointer.
-       ``wave_ready`` drives only the head side.
+       read through 3:1 multiplexers under registered head pointers.
+       ``wave_ready`` is registered beside its pin, and the register chooses
+       the head in each bit's last gates.
      - Open (``review-R3``, ``top-placed-wns``). The ``wave_ready`` paths
        to the head pointer's copies miss by 197.8 ps at placement, at the
        slow corner (runs/12). The routed top's sign-off run does not report
@@ -81,6 +82,19 @@ is closed when its test or run passed. An open row names its key in
        same port misses hold at FF by up to 27.2 ps into the queue's valid
        bits, whose setup misses by 13.4 ps, so hold buffers there would only
        move the miss (runs/24; 27.1 ps on three endpoints in runs/25).
+       Commits 7c9b215, 4f2f524 and defca0e register ``wave_ready``
+       (``link_ready``) and apply the transfer one cycle on, with the port
+       unchanged (``make queue-equiv``, an unbounded proof against the queue
+       before the change, and ``tess_top_tb`` with the same figures). The
+       wire across the link then lies after ``link_ready``, which is clocked
+       165 ps early on a designed tree, over a link narrowed to 320 um.
+       Placed with ideal clocks, ``link_ready`` reaches the far bit with
+       28.2 ps to spare, the copies with 28.0 ps, and the input has 66.8 ps
+       (runs/26, trial F). With trial C's placement the tree stage read
+       −112.3 ps on the link, 72 ps of it two hold buffers in front of the
+       tree, which is now kept from repair. Trial F's own tree stage had
+       not finished its global route when run 26 was recorded, the narrowed
+       link being the likely cause, so the row stays open.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins

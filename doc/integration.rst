@@ -79,31 +79,34 @@ runs/16, so the routed top of runs/19 carries the same pins.
      - ``scan_out[6]``, ``scan_out[7]``, ``scan_out[0]`` to ``scan_out[5]``
      - y 29.004, 83.052, then 137.100 to 407.292 about 54 um apart
 
-The wave link follows the staging row. Lane *l* (``wave_data[128l +: 128]``)
-takes a slot of 43.254 um, a sixteenth of the core width, below the staging
-SRAM that holds the lane. Its bits rise from west to east at about 0.34 um.
-The output queue sits in rows between the staging row and the south edge, so
-the wave packer's inputs should follow the same lane order below the block.
+The wave link runs in lane order along the middle 320 um of the south edge.
+Lane *l* (``wave_data[128l +: 128]``) takes a 20 um slot, and its bits rise
+from west to east at about 0.14 um on M5. The link is narrower than the
+staging row, so that the registered ``wave_ready`` selects every bit from the
+centre within the output budget (R3 in doc/design_review.rst). The output
+queue sits in rows between the staging row and the south edge, so the wave
+packer's inputs should follow the same lane order below the block. The
+coordinates are those of the floorplan at commit 471b0ed.
 
 ====  ========================  =================  ====================
 lane  bits of ``wave_data``     staging SRAM       x (um)
 ====  ========================  =================  ====================
-0     127:0                     ``u_stage_a_0``    3.324 to 44.268
-1     255:128                   ``u_stage_b_0``    46.572 to 87.516
-2     383:256                   ``u_stage_a_1``    89.820 to 130.764
-3     511:384                   ``u_stage_b_1``    133.068 to 174.012
-4     639:512                   ``u_stage_a_2``    176.316 to 217.260
-5     767:640                   ``u_stage_b_2``    219.612 to 260.508
-6     895:768                   ``u_stage_a_3``    262.860 to 303.756
-7     1023:896                  ``u_stage_b_3``    306.108 to 347.052
-8     1151:1024                 ``u_stage_a_4``    349.356 to 390.300
-9     1279:1152                 ``u_stage_b_4``    392.604 to 433.548
-10    1407:1280                 ``u_stage_a_5``    435.852 to 476.796
-11    1535:1408                 ``u_stage_b_5``    479.100 to 520.044
-12    1663:1536                 ``u_stage_a_6``    522.348 to 563.292
-13    1791:1664                 ``u_stage_b_6``    565.644 to 606.540
-14    1919:1792                 ``u_stage_a_7``    608.892 to 649.788
-15    2047:1920                 ``u_stage_b_7``    652.140 to 693.084
+0     127:0                     ``u_stage_a_0``    189.276 to 207.132
+1     255:128                   ``u_stage_b_0``    209.244 to 227.100
+2     383:256                   ``u_stage_a_1``    229.260 to 247.116
+3     511:384                   ``u_stage_b_1``    249.276 to 267.132
+4     639:512                   ``u_stage_a_2``    269.244 to 287.100
+5     767:640                   ``u_stage_b_2``    289.260 to 307.116
+6     895:768                   ``u_stage_a_3``    309.276 to 327.132
+7     1023:896                  ``u_stage_b_3``    329.244 to 347.100
+8     1151:1024                 ``u_stage_a_4``    349.260 to 367.116
+9     1279:1152                 ``u_stage_b_4``    369.276 to 387.132
+10    1407:1280                 ``u_stage_a_5``    389.244 to 407.100
+11    1535:1408                 ``u_stage_b_5``    409.260 to 427.116
+12    1663:1536                 ``u_stage_a_6``    429.276 to 447.132
+13    1791:1664                 ``u_stage_b_6``    449.244 to 467.100
+14    1919:1792                 ``u_stage_a_7``    469.260 to 487.116
+15    2047:1920                 ``u_stage_b_7``    489.276 to 507.132
 ====  ========================  =================  ====================
 
 ``rst_n`` stands between ``wave_valid`` and ``wave_ready`` at the south
@@ -434,7 +437,9 @@ ones that matter at the block's boundary are first.
      - ``wave_ready`` to the head-pointer copies, −197.8 ps at placement and
        −262.5 ps routed (runs/25). Counted from the reports, the path needs about
        325 ps against about 193 ps: the copies span the whole link, 345 um
-       from the pin, and the derates take about 85 ps. Closing it changes the
-       link: the queue's next-state logic, the distribution of ``wave_ready``
-       and possibly the pin map, which this document would then give anew.
-     - runs/12, runs/23
+       from the pin, and the derates take about 85 ps. The queue now
+       registers ``wave_ready`` beside its pin, and the pin map above is the
+       narrower link of that design, placed in run 26 but not yet routed.
+       The link's width may still change with its routing. The views in
+       ``views/`` are still those of run 25, with the earlier pin map.
+     - runs/12, runs/23, runs/26

@@ -7,8 +7,7 @@ on ``clk``. The AXI4-Lite slave is on ``axi_clk``, which is ``clk`` divided
 by two outside the block, so every rising edge of ``axi_clk`` coincides with
 a rising edge of ``clk`` at the pins. Every output is driven from a register,
 through the reset gate of its handshake output or the output queue's head
-multiplexer. Every input is registered before it fans out, except
-``wave_ready``.
+multiplexers. Every input is registered before it fans out.
 
 Ports of ``tess_top``
 ---------------------

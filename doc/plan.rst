@@ -234,7 +234,8 @@ staging write          top    records go from the tile pins straight into stagin
                               *w* mod 2 at row (*w*/2) mod 64, under a write delay line of
                               ``TILE_LATENCY`` ranks
 output queue           top    one wave read per cycle into a three-entry output queue that drives the
-                              link through a 3:1 multiplexer under its registered head pointer
+                              link through two 3:1 multiplexers under registered head pointers, one
+                              of which the registered ``wave_ready`` selects
 registers              top    AXI4-Lite slave on ``axi_clk``, and the counters, status and sticky
                               errors on ``clk``
 =====================  =====  =====================================================================
@@ -273,10 +274,20 @@ its credit is not returned, and the wave is read again two cycles later, in
 the phase that the writes leave free for its bank. A read held back for lack
 of room would shift the reads against the fixed-phase writes, and the wave
 would then wait a second cycle for a write (R9). A cycle with ``wave_ready``
-low therefore costs the link that cycle alone. ``wave_ready`` drives only the
-queue's head pointer and head-side state, so its path from the pin is short
-(R3). The wave and stall counters take the head pointer's change one cycle
-later.
+low therefore costs the link that cycle alone.
+
+``wave_ready`` is registered beside its pin (``link_ready``), and the transfer
+that it signals takes effect through that register (R3). The queue's head
+pointer and valid bits hold the state from before the last edge's transfer,
+and a second pointer (``taken_head``) holds the entry to show if that offer
+was taken. Each ``wave_data`` bit is taken from the entries under both
+pointers, and ``link_ready`` chooses between the two in the bit's last gate
+ahead of its output buffer. The port therefore behaves exactly as a queue
+whose head pointer ``wave_ready`` updates at the edge. ``link_ready`` is
+clocked 165 ps ahead of the registers' mean, so that the slack of its
+one-buffer input path goes to its select, which reaches every bit of the link
+through a designed tree of repeaters from the pin. The wave and stall counters
+take each transfer one cycle later.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -411,7 +422,7 @@ Floorplan
 
 Data flows from north to south: patches and the AXI slave enter on the north
 edge, the table word is broadcast to both rows of tiles, and the records drop
-into the staging row on the south edge, under the wave pins of their lanes.
+into the staging row on the south edge, above the wave pins.
 
 Tile
 ~~~~
@@ -449,12 +460,12 @@ north band             clock, AXI reset, patch and AXI pins at the centre of the
                        dispatcher, broadcast registers and the AXI slave
 tile array             2 rows of 8 tiles in R0, tile *j* at column *j*/2 and row *j* mod 2
                        (north row first), 12 um channels, side strips for the clock trunk
-queue rows             the output queue's entries and head multiplexer, between the staging row
-                       and the south edge
+queue rows             the output queue's entries, head multiplexers and ``link_ready``'s tree,
+                       between the staging row and the south edge
 staging row            ``u_stage_a_c`` and ``u_stage_b_c`` in slots 2\ *c* and 2\ *c* + 1,
                        each with its pin channel on its west side under a soft blockage
-south edge             ``wave_data`` in lane order under the staging slots, ``wave_valid``,
-                       ``rst_n`` and ``wave_ready`` at the centre
+south edge             ``wave_data`` in lane order over the middle 320 um, 20 um a lane,
+                       ``wave_valid``, ``rst_n`` and ``wave_ready`` at the centre
 north edge, scan       scan inputs 0 to 5, each above the tile pin that its chain enters first
 west edge              ``scan_en`` and scan inputs 6 and 7
 east edge              scan outputs
@@ -540,6 +551,9 @@ builder grows only the short local trees under the register taps:
   the registers' mean (R4).
 * ``axi_clk`` is delayed at its root to ``clk``'s mean arrival, because the two
   clocks are related with aligned edges at the pins.
+* ``link_ready`` is clocked 165 ps ahead of the registers' mean, from the
+  nearest register clock buffer that is early enough and a chain of delay
+  buffers (``flow/tess_top/link.tcl``).
 
 The output queue along the south edge sets the tree's depth, since its far
 taps lie about 430 um below and 345 um beside the ``clk`` pin at the north

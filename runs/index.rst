@@ -40,6 +40,10 @@ Run 25: the ECO stage again on run 23's routed database, with its faults
 fixed and the clock leaves split, whole sign-off run as for run 24 (hold at
 FF; SS meets); the sign-off drc item passes on the same windows, and the
 routing item finds one router marker, an M6 spacing to a tile's obstruction.
+Run 26: the top with a registered ``wave_ready`` and a 320 um link, placed (trial F),
+func mode with ideal clocks and ``link_ready`` 165 ps early as a latency, hold
+at the fast corner; the link's own paths and their sign-off estimates are in
+the record.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -69,4 +73,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 23    top        sign-off        −249.5      −62,290        −32.2     0          0    8,087.7 cells   ``23-top-route.rst``
 24    top        sign-off        −246.0      −58,500        −27.2     0          [6]  8,114.2 cells   ``24-top-eco.rst``
 25    top        sign-off        −262.5      −59,830        −27.1     0          0    8,121.1 cells   ``25-top-eco-rerun.rst``
+26    top        placement       −206.5      −3,870         −147.4    —          —    8,323.5 cells   ``26-top-link-place.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

@@ -20,20 +20,30 @@ windows, the grid, the static drop, the clocks and the function checks. Setup mi
 at SS on the `wave_ready` paths of review row R3, hold misses at TT and FF on
 the same port, 72 pins miss the slew limit at SS, and one router marker
 remains. R3 needs a change of the link and a rebuild of the top, so the top
-cannot close on the present design. The RTL is frozen at commit d4b16c9,
-with the two later changes that `doc/design_review.rst` gives their reasons
-for (R9, R13).
+cannot close on run 25's design. The RTL is frozen at commit d4b16c9, with
+the later changes that `doc/design_review.rst` gives their reasons for (R9,
+R13, and R3 in commits 7c9b215 and 4f2f524).
+
+Run 25 and the views in `views/` come from the RTL before commit 7c9b215.
+Since then the output queue registers `wave_ready` beside its pin and applies
+the transfer one cycle on, with the port unchanged cycle for cycle
+(`make queue-equiv`), and the flow clocks that register early on a designed
+tree over a wave link narrowed to 320 um. The top is placed on this design
+(run 26) but not routed. Placed, the link's paths have 28 ps to spare with
+ideal clocks. Its tree stage did not finish within the session, and run 26
+gives what the derates and the narrowed link still leave to do.
 
 ## Closed and open
 
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
 | tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25 | |
-| top function: bench, coverage, mutants, equivalence, crossings | closed | pass in the top's sign-off run | runs/25 | |
+| top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` | runs/25, 26 | |
+| top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`; 26 of 30 before | runs/26 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is argued out of the benches' reach (below) |
 | top layout: LVS, DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
 | top static drop | closed (estimate) | VDD 1.30%, VSS 1.89% against 2.0% | runs/25 | as above; 2 mW a SRAM, typical-only view |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
-| top setup | open | −262.5 ps at SS, 670 endpoints (run 24: −246.0 ps, 669) | runs/25 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the path needs about 325 ps where 193 remain, so the link's floorplan or the queue's next-state logic must change (`doc/design_review.rst`) |
+| top setup | open | −262.5 ps at SS, 670 endpoints (run 24: −246.0 ps, 669); run 26's link placed with +28.2 ps at ideal clocks, −112.3 ps at the tree stage on an earlier placement | runs/25, 26 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the registered `wave_ready` of run 26 moves the wire to its output side, not yet routed (`doc/design_review.rst`) |
 | top hold | open | met at SS; −16.0 ps at TT, −27.1 ps at FF, 3 endpoints | runs/25 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
 | top slew | open | 72 pins at SS, worst 445.0 ps against 320 (run 23: 182) | runs/25 | long detoured nets that the ECO's repair reads as met on its Steiner estimate |
 | top routing | open | one M6 spacing marker between a table-word column net and a tile's obstruction | runs/25 | left by the ECO's detailed route after 64 iterations; not repaired |
