@@ -93,8 +93,8 @@ is closed when its test or run passed. An open row names its key in
        (runs/26, trial F). With trial C's placement the tree stage read
        −112.3 ps on the link, 72 ps of it two hold buffers in front of the
        tree, which is now kept from repair. Trial F's own tree stage had
-       not finished its global route when run 26 was recorded, the narrowed
-       link being the likely cause, so the row stays open.
+       not finished its global route when run 26 was recorded, so the row
+       stays open.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins

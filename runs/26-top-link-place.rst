@@ -148,18 +148,31 @@ Trial F's placement went into the tree stage too. Trial C's whole tree
 stage, its global route of the unbalanced tree included, took about 40
 minutes. On trial F's placement that global route was still in the global
 router's maze routing (read with gdb) 45 minutes after its pin access, on one
-thread, when this record was written. The
-narrowed link is the likely cause: the staging row still spans 692 um, so
-the read data of the outer lanes, from two banks of 2,048 bits, now runs
-about 185 um sideways into the middle 320 um, where trial C's link took it
-about 105 um. This is not yet measured.
+thread, when this record was written. That route runs up to 100 congestion
+iterations.
+
+A global route of five congestion iterations on each placement, with the
+global-route stage's layers and reserves (``scripts/trials/link_congestion.tcl``,
+about 2.5 minutes each), leaves about the same overflow on both, and every
+overflowing gcell of its report lies in the tile array (y from 100 to 380 um),
+none in the south band:
+
+==============  =============  ================  ============
+placement       wire (um)      total overflow    M6 overflow
+==============  =============  ================  ============
+trial C, 480    1,700,786      3,844             1,088
+trial F, 320    1,828,232      3,782             985
+==============  =============  ================  ============
+
+The narrowed link adds 7.5% of wire but no congestion of its own at this
+depth of the route. Why trial F's tree stage routes so much longer is not
+known.
 
 What comes next
 ---------------
 
-* Read the congestion of trial F's global route, and choose the link's
-  width between 320 and 480 um from it, or place the queue's bank
-  multiplexers beside their SRAMs so that one bank's width crosses.
+* Find why trial F's tree stage routes so long, and choose the link's width
+  between 320 and 480 um from the routed result.
 * Take the chosen layout through the tree stage and the global-route stage,
   and read the link's paths with the guides' parasitics.
 * Make each bit's select one gate on both polarities (an ``AOI22``), and
