@@ -92,9 +92,10 @@ is closed when its test or run passed. An open row names its key in
        28.2 ps to spare, the copies with 28.0 ps, and the input has 66.8 ps
        (runs/26, trial F). With trial C's placement the tree stage read
        −112.3 ps on the link, 72 ps of it two hold buffers in front of the
-       tree, which is now kept from repair. Trial F's own tree stage had
-       not finished its global route when run 26 was recorded, so the row
-       stays open.
+       tree, which is now kept from repair. Trial F's own tree stage
+       routed its unbalanced tree for about an hour and measured tile
+       pin offsets of 382 to 564 ps, against −19 to 29 ps on trial C, so it
+       was stopped, and the row stays open.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins

@@ -146,10 +146,24 @@ That is an estimate from the two readings, not a measured figure.
 
 Trial F's placement went into the tree stage too. Trial C's whole tree
 stage, its global route of the unbalanced tree included, took about 40
-minutes. On trial F's placement that global route was still in the global
-router's maze routing (read with gdb) 45 minutes after its pin access, on one
-thread, when this record was written. That route runs up to 100 congestion
-iterations.
+minutes. On trial F's placement that global route, of up to 100 congestion
+iterations, was still in the global router's maze routing (read with gdb) 45
+minutes after its pin access, on one thread, and ended between 55 and 70
+minutes after it. The offsets that it measured are far from trial C's, and the tile
+pins' are beyond any that the balancing was made for, so the stage was
+stopped there:
+
+==========================  =================  =================
+route offset (ps)           trial C            trial F
+==========================  =================  =================
+registers                   4.4 to 58.2        4.2 to 341.9
+register groups             5.3 to 57.7        4.6 to 213.4
+SRAMs                       −16.2 to 10.6      0.9 to 19.4
+tile clock pins             −19.0 to 28.8      381.7 to 564.1
+==========================  =================  =================
+
+The tile pins hang on the frame's branches in the array's channels, so the
+route must have detoured those nets by hundreds of microns.
 
 A global route of five congestion iterations on each placement, with the
 global-route stage's layers and reserves (``scripts/trials/link_congestion.tcl``,
@@ -165,14 +179,15 @@ trial F, 320    1,828,232      3,782             985
 ==============  =============  ================  ============
 
 The narrowed link adds 7.5% of wire but no congestion of its own at this
-depth of the route. Why trial F's tree stage routes so much longer is not
-known.
+depth of the route. Why trial F's tree stage routed so much longer, and
+detoured the frame's tile branches, is not known.
 
 What comes next
 ---------------
 
-* Find why trial F's tree stage routes so long, and choose the link's width
-  between 320 and 480 um from the routed result.
+* Find why trial F's tree stage routed so long and detoured the tile clock
+  nets (its route's congestion map and the frame's nets), and choose the
+  link's width between 320 and 480 um from the routed result.
 * Take the chosen layout through the tree stage and the global-route stage,
   and read the link's paths with the guides' parasitics.
 * Make each bit's select one gate on both polarities (an ``AOI22``), and

@@ -30,8 +30,8 @@ the transfer one cycle on, with the port unchanged cycle for cycle
 (`make queue-equiv`), and the flow clocks that register early on a designed
 tree over a wave link narrowed to 320 um. The top is placed on this design
 (run 26) but not routed. Placed, the link's paths have 28 ps to spare with
-ideal clocks. Its tree stage did not finish within the session, and run 26
-gives what the derates and the narrowed link still leave to do.
+ideal clocks. Its tree stage measured clock offsets far from an earlier
+placement's and was stopped, and run 26 gives what is left to do.
 
 ## Closed and open
 
