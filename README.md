@@ -16,13 +16,13 @@ The design is not signed off. The tile gives SIGNOFF PASS in both modes at
 release bars in run 25). The top is routed to GDS, and an ECO stage after
 detailed routing repairs slew and hold and splits long clock leaves (run 25).
 Its whole sign-off run prints SIGNOFF OPEN and passes LVS, the sampled DRC
-windows, the grid, the static drop, the clocks and the function checks. Setup misses by 262.5 ps
+windows, the grid, the static drop, the clocks and the function checks (since the RTL change of run 26 the mutant item misses its bar, below). Setup misses by 262.5 ps
 at SS on the `wave_ready` paths of review row R3, hold misses at TT and FF on
 the same port, 72 pins miss the slew limit at SS, and one router marker
 remains. R3 needs a change of the link and a rebuild of the top, so the top
 cannot close on run 25's design. The RTL is frozen at commit d4b16c9, with
 the later changes that `doc/design_review.rst` gives their reasons for (R9,
-R13, and R3 in commits 7c9b215 and 4f2f524).
+R13, and R3 in commits 7c9b215, 4f2f524 and defca0e).
 
 Run 25 and the views in `views/` come from the RTL before commit 7c9b215.
 Since then the output queue registers `wave_ready` beside its pin and applies
