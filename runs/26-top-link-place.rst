@@ -194,6 +194,16 @@ What comes next
   take the buffer off the kept multiplexer net, which adds 41 ps to the
   head-pointer copies' path.
 
+The tile
+--------
+
+``flow/place.tcl`` and ``flow/clone.tcl`` changed only in the top's branches
+and an optional argument, but they are inputs of the tile's placement, so
+``make views-tile`` rebuilt the tile from placement (29 minutes at four
+threads). The four views came out byte for byte equal to those in
+``views/``. ``signoff run signoff/tess_tile.toml --release`` on the rebuilt
+tile printed SIGNOFF PASS (29 passed, 5 minutes 55 seconds at -j 6).
+
 What was not run
 ----------------
 
