@@ -13,7 +13,7 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
 938 ps (run 10, repeated after each rebuild in runs 15 and 16, and with the
-release bars in run 25). The top is routed to GDS, and an ECO stage after
+release bars in run 25, and again after its rebuild from placement in run 26). The top is routed to GDS, and an ECO stage after
 detailed routing repairs slew and hold and splits long clock leaves (run 25).
 Its whole sign-off run prints SIGNOFF OPEN and passes LVS, the sampled DRC
 windows, the grid, the static drop, the clocks and the function checks (since the RTL change of run 26 the mutant item misses its bar, below). Setup misses by 262.5 ps
@@ -37,7 +37,7 @@ placement's and was stopped, and run 26 gives what is left to do.
 
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
-| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25 | |
+| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26 | |
 | top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` | runs/25, 26 | |
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`; 26 of 30 before | runs/26 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is argued out of the benches' reach (below) |
 | top layout: LVS, DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
