@@ -142,7 +142,8 @@ $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/
 # extraction, which runs in a session of its own
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
 $(BUILD)/$(1)/stamps/5_2_eco: FORCE
-	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl) flow/clone.tcl $(wildcard flow/$(1)/route_layers.tcl) $(LATE_SCRIPTS) \
+	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_place.tcl) \
+		$(call level_clock_scripts,$(1)) flow/clone.tcl $(LATE_SCRIPTS) \
 		constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_route.odb
 	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_route.odb,,5_2_eco_extract,\

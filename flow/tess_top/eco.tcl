@@ -4,6 +4,7 @@ source flow/late.tcl
 load_late_stage $::env(STAGE_INPUT) 1
 source flow/tess_top/route_layers.tcl
 source flow/tess_top/eco_clock.tcl
+source flow/tess_top/eco_place.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -43,26 +44,43 @@ report_stage_slack "routed, extracted, func"
 puts [format "routed, extracted: %d slew and %d capacitance violators" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
-# Repair slew, capacitance and hold
-# Setup is left to the global-route stage, which repairs it twice. What it leaves (runs/22, runs/23) is the wave
-# link's input paths and a few classes whose causes lie in the link and the clock, not in sizing.
+# The link_ready registers' clock delays, measured here in func mode and added once the incremental route is open
+# (flow/tess_top/eco_clock.tcl)
+set link_ready_delays [link_ready_delays 25.0 10.0]
+read_constraints 1
+set_propagated_clock [all_clocks]
+report_stage_slack "routed, extracted, flow"
+read_constraints 1 func
+set_propagated_clock [all_clocks]
+
+# Move, repair slew, capacitance, setup and hold
+# The global-route stage repairs setup twice. What it left on trial r12 (runs/28) was the south reset register's
+# output, which placement had put 240 um from its loads (flow/tess_top/eco_place.tcl), the wave link's input and a few
+# paths behind long nets; the register moves, link_ready's clock is delayed where its input misses, and setup is
+# repaired once more in func mode, whose constraints the sign-off times (the flow mode's free scan_en is timed by
+# neither sign-off mode, runs/18).
 # Hold is repaired in the flow mode, which times the shift paths as well as the functional ones.
 # Buffers are not removed, so that the repair only adds to the routed design.
 # The incremental global route opens before the repair, so that every net the repair makes gets its guides. On the
 # routed tile, hold buffers repaired outside it stopped the detailed router with a connectivity error after its
 # first pass.
-read_constraints 1
-set_propagated_clock [all_clocks]
-report_stage_slack "routed, extracted, flow"
 global_route -start_incremental
 split_far_clock_leaves 30
+move_register_to_loads {u_reset/south_reset_n$_DFF_P_}
+add_link_ready_delays $link_ready_delays
 repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
+report_stage_slack "setup repaired, func"
+read_constraints 1
+set_propagated_clock [all_clocks]
+report_stage_slack "setup repaired, flow"
 repair_timing -hold -hold_margin 10 -max_utilization 85 -skip_buffer_removal
 report_stage_slack "repaired, flow"
 
 # Legalize the new cells and route their guides
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
+eco_destroy_empty_nets
 check_placement
 
 # Repair slew again on placement parasitics, which give the repair's own nets their wire

@@ -1,6 +1,7 @@
 # Clock leaf split for the top's ECO stage (flow/tess_top/eco.tcl)
 
 source flow/clone.tcl
+source flow/tess_top/clock.tcl
 
 # Give a clock leaf's far registers a copy of the leaf's buffer beside them
 # Run 23's and run 24's clock slew missed 60 ps at TT on 8 dispatch lane registers (97.5 ps), each on a leaf net whose
@@ -72,4 +73,54 @@ proc split_far_clock_leaves {limit_um} {
         }
     }
     puts "eco: split or moved $splits clock leaves"
+}
+
+# Move each link_ready register's clock toward the middle of its input and output slack
+# link_ready samples wave_ready beside its pin and is clocked ahead of the registers by an offset that placement
+# chooses (flow/tess_top/link.tcl); what the route then gives is read here. Trial r12's global-route stage read
+# wave_ready into link_ready at -21.4 ps at SS, while the register's outputs had slack to spare, so each register whose
+# input misses gets delay buffers at its clock pin (flow/tess_top/clock.tcl), as many as half the difference between
+# its output and input slack holds, and no more than its hold slack (D and SI, both corners) takes with each buffer
+# counted at its slow-corner delay. Reads the timing that is loaded (func mode, propagated clocks) and prints each
+# register's slacks; returns register names and buffer counts for add_link_ready_delays, which adds them once the
+# incremental route is open.
+proc link_ready_delays {step_ps hold_margin_ps} {
+    set delays {}
+    foreach register [link_ready_registers] {
+        set name [$register getName]
+        # A search frees the paths of the one before, so each slack is read at once
+        set input [eco_worst_slack max -to [get_pins $name/D]]
+        set output [eco_worst_slack max -from [get_pins $name/CLK]]
+        if {$input eq "" || $output eq ""} { stop "eco: no timing paths through $name" }
+        set hold {}
+        foreach pin {D SI} {
+            set slack [eco_worst_slack min -to [get_pins $name/$pin]]
+            if {$slack ne ""} { lappend hold $slack }
+        }
+        if {![llength $hold]} { stop "eco: no hold paths into $name" }
+        set hold [tcl::mathfunc::min {*}$hold]
+        set count 0
+        if {$input < 0} {
+            set count [expr {int(floor(($output - $input) / 2.0 / $step_ps))}]
+            set count [expr {min($count, int(floor(($hold - $hold_margin_ps) / $step_ps)))}]
+            set count [expr {max($count, 0)}]
+        }
+        lappend delays $name $count
+        puts [format "eco: %s input %.1f ps, output %.1f ps, hold %.1f ps: %d clock delay buffers" $name $input $output \
+            $hold $count]
+    }
+    return $delays
+}
+
+# The worst slack in ps of the paths that find_timing_paths finds with the given options, or "" if none
+proc eco_worst_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay {*}$args]
+    if {![llength $paths]} { return "" }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc add_link_ready_delays {delays} {
+    foreach {name count} $delays {
+        if {$count > 0} { delay_clock_pin [[ord::get_db_block] findInst $name] CLK $count }
+    }
 }
