@@ -586,6 +586,18 @@ registers stand more than 30 um from their buffer: those registers move to a
 copy of the buffer at their centre, on the same input net. This took the
 clock slew at TT from 97.5 to 29.0 ps, against 60 (runs/25), where the
 builder had left leaf nets of up to 115 um to eight dispatch lane registers.
+The same stage reads two things that the route decides
+(``flow/tess_top/eco_clock.tcl``, ``flow/tess_top/eco_place.tcl``, runs/28):
+
+* ``link_ready`` gets one more delay buffer at its clock pin for each 25 ps
+  of half the difference between its output and its ``wave_ready`` input
+  slack, where the input misses, and no more than its hold slack takes.
+* The south reset register (``u_reset/south_reset_n``) moves beside its
+  loads. Placement puts it with the other reset registers that share its D
+  net, at the north band, while its loads are the queue's and staging's reset
+  logic on the south edge; the wire repeaters on its output go, the register
+  is placed at its loads and clocked from the nearest ungated leaf there, and
+  the wire moves to its D net, which has a cycle of slack.
 
 The SDC is read again once the tree exists, so that every port budget counts
 from the registers' mean arrival. Setup and hold are then repaired at the slow

@@ -32,4 +32,9 @@ proc repair_at_global_route {} {
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin 10 -max_utilization 85
     report_stage_slack "repaired, flow"
+    # Slew once more, after the setup and hold repairs: trial r12's stage left 187 pins over the limit on its guides,
+    # worst 877.9 ps at u_dispatch/lane_triangle[64]/D behind a BUFx24 296 um away, where the setup repairs had
+    # removed 46 buffers (runs/28)
+    repair_design
+    report_stage_slack "slew repaired again, flow"
 }

@@ -133,6 +133,7 @@ proc merge_link_selects {} {
 # inverted value hang on inverting leaves. Each register's scan successor stays on its output.
 proc distribute_link_ready {} {
     merge_link_selects
+    spread_link_cones
     set ::link_ready_tree {}
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -146,6 +147,65 @@ proc distribute_link_ready {} {
             [expr {[$core yMin] + (6 + 2 * $index) * $row}]
         incr index
     }
+}
+
+# Spread each wave_data bit's cone over the band between the south edge and the staging SRAMs
+# pull_cones_to_ports (flow/clone.tcl) puts each bit's cone within a few rows of its pin, which served while the link
+# spanned 692 um. Over the 320 um link the legalizer then packed the queue at 80% into the bottom 10 um and 55% into
+# the next 10 um, with the band above nearly empty (trial r12's placement, 20 um bins: 0.65 to 0.72 with about
+# 5,300 pins each, against 0.24 in run 25), and its detailed route began with 53,905 violations and held 19,548
+# after four iterations, against 21,226 and 74 for run 25's top (runs/28). Each bit's cone is one output buffer, one
+# AOI22 select, two OA222 and six entry registers. The gates stay in the rows by the pin, the select one row band
+# above the buffer and the OA222 above it, and the registers go to slots over the band from about 8 to 33 um above
+# the core's edge, staggered so that neighbouring bits, 0.16 um apart, share no slot: at about 2.7 um2 a bit the
+# band then sits near the placement's target density (0.49).
+proc spread_link_cones {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set row [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    set register_low 30
+    set register_step 4
+    set register_slots 23
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^wave_data\\?\[} [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        if {[$box yMin] > [$core yMin]} { stop "spread_link_cones: [$bterm getName] is not on the south edge" }
+        lappend bits [list [$box xMin] $bterm]
+    }
+    set moved 0
+    set index 0
+    foreach bit [lsort -integer -index 0 $bits] {
+        lassign $bit pin_x bterm
+        set x [expr {max([$core xMin], min([$core xMax] - 2000, $pin_x))}]
+        set frontier [list [$bterm getNet]]
+        set gates 0
+        set registers 0
+        for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+            set next {}
+            foreach net $frontier {
+                set driver [net_driver $net]
+                if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+                if {[llength [$net getITerms]] > 4} continue
+                if {[[$driver getMaster] isSequential]} {
+                    set slot [expr {(6 * $index + $registers) % $register_slots}]
+                    set y [expr {$register_low + $slot * $register_step}]
+                    incr registers
+                } else {
+                    set y [expr {2 + 4 * $gates}]
+                    incr gates
+                    foreach iterm [$driver getITerms] {
+                        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+                    }
+                }
+                $driver setLocation $x [expr {[$core yMin] + $y * $row}]
+                incr moved
+            }
+            set frontier $next
+        }
+        incr index
+    }
+    puts "spread_link_cones: $moved cells of [llength $bits] wave_data cones spread"
 }
 
 proc distribute_register {register base pin_x trunk_y} {
