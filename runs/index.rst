@@ -49,6 +49,10 @@ each tap, a soft blockage over the channel between the tile rows) after the
 global-route stage, func mode read from its guides, hold in func mode; [7]
 converged after 10 congestion iterations (trials r10 and r11
 had not after 52 and 44, and were stopped).
+Run 28: trial r13 (each ``wave_data`` cone spread below the staging SRAMs)
+after the global-route stage, read as for run 27, hold at both corners;
+converged after 10 congestion iterations; [8] trial r12's detailed route,
+stopped after its sixth iteration with 13,404 violations.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -80,4 +84,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 25    top        sign-off        −262.5      −59,830        −27.1     0          0    8,121.1 cells   ``25-top-eco-rerun.rst``
 26    top        placement       −206.5      −3,870         −147.4    —          —    8,323.5 cells   ``26-top-link-place.rst``
 27    top        global route    −58.4       −1,249         +2.4      0 [7]      —    —               ``27-top-link-tree.rst``
+28    top        global route    +1.5        0              −0.7      0          [8]  —               ``28-top-queue-spread.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

@@ -35,9 +35,17 @@ of the channel between the tile rows (run 27). Built to the tree stage, with
 propagated clocks and the derates, the link's output paths meet (+36.1 ps
 from `link_ready`, +12.7 ps from the head copies), its input misses by
 13.2 ps, hold meets, and the worst setup endpoint is the table's address at
-−218.7 ps (run 27, trial r12). Its global-route stage converged and repaired
-setup to −58.4 ps at SS with hold met (func mode, the guides' parasitics),
-with 187 estimated slew misses; the top is not yet routed on this design.
+−218.7 ps (run 27, trial r12). Trial r12's detailed route did not converge
+(13,404 violations after six iterations), because placement had packed the
+output queue at 80% into the bottom 10 um of the link (run 28). The
+placement stage now spreads each `wave_data` bit's cone over the band below
+the staging SRAMs. On that placement (run 28, trial r13) the global-route
+stage reads, on its guides in func mode, setup +1.5 ps at SS, hold −0.7 ps,
+`wave_data` +26.8 ps, `wave_ready` +26.6 ps, register taps within 18 ps of
+their mean and 11 estimated slew misses. Its detailed route and the ECO
+stage after it, which now moves the south reset register beside its loads and
+delays `link_ready`'s clock where its input misses, were started in run 28;
+the routed and signed-off figures below are still run 25's.
 
 ## Closed and open
 
@@ -49,7 +57,7 @@ with 187 estimated slew misses; the top is not yet routed on this design.
 | top layout: LVS, DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
 | top static drop | closed (estimate) | VDD 1.30%, VSS 1.89% against 2.0% | runs/25 | as above; 2 mW a SRAM, typical-only view |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
-| top setup | open | −262.5 ps at SS, 670 endpoints (run 24: −246.0 ps, 669); on the new link after the global-route stage (guides, not routed): −58.4 ps, 53 endpoints at the head copies' next-state inputs, `wave_data` +14.9 ps, `wave_ready` −21.4 ps | runs/25, 26, 27 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the registered `wave_ready` of run 26 moves the wire to its output side, not yet routed (`doc/design_review.rst`) |
+| top setup | open | −262.5 ps at SS, 670 endpoints (run 24: −246.0 ps, 669); on the new link after the global-route stage (guides, not routed): +1.5 ps, `wave_data` +26.8 ps, `wave_ready` +26.6 ps (trial r13; r12: −58.4 ps, 53 endpoints) | runs/25, 26, 27, 28 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the registered `wave_ready` of run 26 moves the wire to its output side, not yet routed (`doc/design_review.rst`) |
 | top hold | open | met at SS; −16.0 ps at TT, −27.1 ps at FF, 3 endpoints | runs/25 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
 | top slew | open | 72 pins at SS, worst 445.0 ps against 320 (run 23: 182) | runs/25 | long detoured nets that the ECO's repair reads as met on its Steiner estimate |
 | top routing | open | one M6 spacing marker between a table-word column net and a tile's obstruction | runs/25 | left by the ECO's detailed route after 64 iterations; not repaired |
