@@ -205,3 +205,60 @@ slew misses are dispatcher gates (``u_dispatch/_1961_/Y`` 362.2 ps).
 With setup and hold within a picosecond of met on the guides and no
 overflow, r13's detailed route was started at 08:49 on the main build, from
 ``make gds-top`` at 269cab0, which runs the ECO stage of 932cbcf after it.
+
+r13's detailed route
+--------------------
+
+``make gds-top`` at 269cab0 on the main build, eight threads: the detailed
+route took 1 h 23 min 18 s (peak 19.7 GB) for 2,184,044 um of wire and
+787,085 vias, none above M7::
+
+   iteration        0       1       2      3     4     5    6    7   ...  last
+   r13         30,581  10,218  10,110  1,643   351   118   44   13   ...     5
+
+The five markers are M6 spacing, end-of-line and short markers between the
+``record`` nets of ``u_tile_13`` and the tile's own obstruction at its east
+edge (x 514.6 um, y 161 to 170 um), the same kind as run 25's single marker at
+``u_tile_12``. The ECO stage's full route comes next.
+
+The ECO stage's extraction of the routed database read (func mode; setup at
+SS, hold over both corners)::
+
+   routed, extracted, func: setup WNS -19.3 ps, TNS -40.2 ps, hold WNS -2.3 ps
+   routed, extracted: 245 slew and 0 capacitance violators
+   eco: u_output_queue/link_ready$_DFF_P_ input 41.9 ps, output 37.4 ps, hold 32.6 ps: 0 clock delay buffers
+   eco: split or moved 17 clock leaves
+   eco: removed 4 repeaters (wire49977 wire49976 u_reset/wire49975 u_reset/wire49974) after
+        u_reset/south_reset_n$_DFF_P_, moved it from 347.4, 339.7 to 343.7, 96.7 beside 1 loads,
+        clock clknet_3_1_0_clock_register_tap_52_out -> clknet_2_0__leaf_clock_register_tap_50_out
+
+Run 25's routed top read −255.0 ps and 182 slew violators at the same point.
+The ECO stage, its route, the fill and final stages, the views and the
+whole sign-off run had not finished when this record was written; they are
+the next run's.
+
+What was noticed and not done
+-----------------------------
+
+* The worst routed setup paths (−19.3 ps) were not read; the ECO's own
+  reports after its route will give them.
+* r13's global-route stage inserted 912 hold buffers in flow mode, against
+  5 on r12; the cause (func hold read −36.9 ps after the second setup repair)
+  was not traced.
+* The dense bins that r13's placement keeps near x 330 to 380 um,
+  y 340 um (0.68 to 0.76 with 10 um bins) were not looked at.
+* ``pull_cones_to_ports`` still puts the cones at the edge before the spread
+  moves them; a placement that never packs them would change
+  ``flow/clone.tcl``, an input of the tile, and was left.
+* The reset register's move is made in the ECO on every build; placing it
+  by its loads at the placement stage would save the wire repeaters in the
+  first place and was not tried.
+* ``scripts/trials/eco_on_guides.sh`` times the ECO on a SPEF of the
+  guides, which read func setup −45.8 ps where the estimate read −58.4 ps on
+  the same database; the difference was not traced.
+
+What was not run
+----------------
+
+No sign-off run, flat timing, power, views or own checks on r13. The tile
+was not touched.

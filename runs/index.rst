@@ -52,7 +52,9 @@ had not after 52 and 44, and were stopped).
 Run 28: trial r13 (each ``wave_data`` cone spread below the staging SRAMs)
 after the global-route stage, read as for run 27, hold at both corners;
 converged after 10 congestion iterations; [8] trial r12's detailed route,
-stopped after its sixth iteration with 13,404 violations.
+stopped after its sixth iteration with 13,404 violations; r13's own detailed
+route ended with 5 markers and its extraction read −19.3 ps and −2.3 ps
+before the ECO.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record

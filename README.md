@@ -42,10 +42,14 @@ placement stage now spreads each `wave_data` bit's cone over the band below
 the staging SRAMs. On that placement (run 28, trial r13) the global-route
 stage reads, on its guides in func mode, setup +1.5 ps at SS, hold −0.7 ps,
 `wave_data` +26.8 ps, `wave_ready` +26.6 ps, register taps within 18 ps of
-their mean and 11 estimated slew misses. Its detailed route and the ECO
-stage after it, which now moves the south reset register beside its loads and
-delays `link_ready`'s clock where its input misses, were started in run 28;
-the routed and signed-off figures below are still run 25's.
+their mean and 11 estimated slew misses. Its detailed route converged to 5
+M6 markers at a tile's edge in 1 h 23 min, and the routed database's
+extraction reads func setup −19.3 ps at SS (TNS −40.2 ps), hold −2.3 ps and
+245 slew misses, before the ECO stage, which now also moves the south reset
+register beside its loads and delays `link_ready`'s clock where its input
+misses (run 28). The ECO, the final stages and the sign-off run of this
+design had not finished when run 28 was recorded, so the signed-off figures
+below are still run 25's.
 
 ## Closed and open
 
