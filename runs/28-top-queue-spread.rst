@@ -233,7 +233,20 @@ SS, hold over both corners)::
         clock clknet_3_1_0_clock_register_tap_52_out -> clknet_2_0__leaf_clock_register_tap_50_out
 
 Run 25's routed top read −255.0 ps and 182 slew violators at the same point.
-The ECO stage, its route, the fill and final stages, the views and the
+The ECO's repairs then printed (the SPEF times the nets that the repairs make
+without wire, hence the second slew repair on placement parasitics)::
+
+   [INFO RSZ-0034] Found 104 slew violations.
+   [INFO RSZ-0038] Inserted 136 buffers in 93 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   setup repaired, func: setup WNS 1.8 ps, TNS 0.0 ps, hold WNS -44.2 ps
+   [INFO RSZ-0032] Inserted 389 hold buffers.
+   repaired, flow: hold WNS 10.0 ps
+   repaired, placement parasitics: 6 slew and 0 capacitance violators
+   repaired again on placement parasitics: 0 slew violators
+   eco: 89442 instances, took the wires off 60353 nets
+
+The ECO's route started at 10:37. The ECO's route, the fill and final stages, the views and the
 whole sign-off run had not finished when this record was written; they are
 the next run's.
 
