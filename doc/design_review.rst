@@ -104,8 +104,14 @@ is closed when its test or run passed. An open row names its key in
        the link, +12.7 ps from the copies and −13.2 ps on the input, with
        propagated clocks, the derates and placement parasitics (runs/27,
        trial r12), so ``link_ready`` wants about 140 ps of offset instead of
-       165. The row stays open until the routed top's sign-off run reads
-       it.
+       165. Trial r12's placement had packed the queue at the link's edge;
+       with each bit's cone spread below the staging SRAMs (runs/28, trial
+       r13) the tree stage reads +52.0, +79.9 and +32.2 ps at the 165 ps
+       offset, the global-route stage's guides read ``wave_data`` +26.8 ps
+       and ``wave_ready`` +26.6 ps, and the routed database's extraction
+       ``link_ready``'s input +41.9 ps and output +37.4 ps, so the ECO
+       added no clock delay. The row stays open until the routed top's
+       sign-off run reads it.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins
