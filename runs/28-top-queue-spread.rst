@@ -233,6 +233,20 @@ SS, hold over both corners)::
         clock clknet_3_1_0_clock_register_tap_52_out -> clknet_2_0__leaf_clock_register_tap_50_out
 
 Run 25's routed top read −255.0 ps and 182 slew violators at the same point.
+``scripts/trials/routed_sta.tcl`` on the routed database with the ECO's
+extraction finds three setup endpoints and one hold endpoint::
+
+   u_setup/word[269]/D               -19.3 ps  from u_setup/first_factor[5] through five buffers
+                                               (about 290 ps) and the word's next-state logic
+   u_tile_1/in_triangle[0]           -15.6 ps  from u_dispatch/lane_triangle[52] through two wire
+                                               repeaters and the column buffer (135.3 ps)
+   u_stage_a_0/u_macro/addr_in[3]     -5.4 ps  from u_staging/line_wave[1][28] through twelve wire
+                                               repeaters along the staging row
+   u_output_queue/entry_0[1011]/SI    -2.3 ps  hold
+
+The 245 slew misses are mostly the dispatcher's (worst
+``u_dispatch/lane_triangle[43]/SI`` 462.3 ps) and scan inputs of the
+staging lines.
 The ECO's repairs then printed (the SPEF times the nets that the repairs make
 without wire, hence the second slew repair on placement parasitics)::
 
@@ -253,8 +267,9 @@ the next run's.
 What was noticed and not done
 -----------------------------
 
-* The worst routed setup paths (−19.3 ps) were not read; the ECO's own
-  reports after its route will give them.
+* The routed setup misses were read but not acted on beyond the ECO's own
+  repair; ``u_setup/word[269]``'s five-buffer fan-out of ``first_factor[5]``
+  was not looked at.
 * r13's global-route stage inserted 912 hold buffers in flow mode, against
   5 on r12; the cause (func hold read −36.9 ps after the second setup repair)
   was not traced.
