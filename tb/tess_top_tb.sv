@@ -41,6 +41,8 @@ module tess_top_tb;
   localparam int STAGING_CREDITS = 128;
   localparam int TABLE_WORDS = 64;
   localparam int MAX_TILE_LATENCY = 17;
+  // the smallest factor whose bursts into the idle block leave no gap (plan, Dispatch and staging)
+  localparam int BURST_GAP_FREE_FACTOR = 16;
 
   typedef enum int {
     READY_HIGH,
@@ -206,6 +208,15 @@ module tess_top_tb;
   int measure_full_waves = 0;
   int measure_ready_cycles = 0;
   int measure_ready_at_last = 0;
+  bit measure_full_flags [$];
+  bit edge_full = 1'b0;
+
+  // first-wave bound, checked while the link is held ready: the first wave of a patch accepted at edge E comes by
+  // the later of edge E + TILE_LATENCY + 7 and the cycle after the last wave ahead of it
+  bit bound_check = 1'b0;
+  bit bound_count_only = 1'b0;
+  int bound_misses = 0;
+  int bound_firsts = 0;
 
   // link protocol
   bit previous_stalled = 1'b0;
@@ -494,6 +505,7 @@ module tess_top_tb;
       measure_last_ns = $realtime;
       measure_waves++;
       if (full) measure_full_waves++;
+      edge_full = full;
     end
     if (waves_checked % 500 == 0)
       $display("progress: edge %0d, patches accepted %0d, waves checked %0d", edge_index, patches_accepted, waves_checked);
@@ -556,7 +568,22 @@ module tess_top_tb;
                            expected[0].order, last_first_wave_cycles, first_wave_limit));
         end
       end
+      if (bound_check && wave_ready && expected.size() > 0 && expected[0].next_wave == 0) begin
+        int due;
+        due = expected[0].accept_edge + first_wave_limit + 1;
+        if (last_take_edge + 1 > due) due = last_take_edge + 1;
+        if (wave_valid) begin
+          bound_firsts++;
+        end else if (now >= due) begin
+          bound_misses++;
+          if (!bound_count_only)
+            fail($sformatf("patch %0d (factor %0d, accepted at edge %0d) has no wave on the link at edge %0d with wave_ready high; due by edge %0d",
+                           expected[0].order, expected[0].factor, expected[0].accept_edge, now, due));
+        end
+      end
+      edge_full = 1'b0;
       if (wave_valid && wave_ready) take_wave(now, phase);
+      if (measure && measure_first_edge >= 0) measure_full_flags.push_back(edge_full);
       if (measure && measure_first_edge >= 0 && wave_ready) measure_ready_cycles++;
       if (measure && wave_valid && wave_ready) measure_ready_at_last = measure_ready_cycles;
       if (wave_valid && !wave_ready) begin
@@ -959,6 +986,24 @@ module tess_top_tb;
     measure_full_waves = 0;
     measure_ready_cycles = 0;
     measure_ready_at_last = 0;
+    measure_full_flags.delete();
+  endfunction
+
+  // fewest full waves in any 16 consecutive cycles from the measured stretch's first wave to its last
+  function automatic int min_full_waves_in_16();
+    int span;
+    int sum;
+    int least;
+    span = measure_last_edge - measure_first_edge + 1;
+    if (measure_first_edge < 0 || span < 16 || measure_full_flags.size() < span) return -1;
+    sum = 0;
+    for (int i = 0; i < 16; i++) sum += measure_full_flags[i];
+    least = sum;
+    for (int i = 16; i < span; i++) begin
+      sum += measure_full_flags[i] - measure_full_flags[i - 16];
+      if (sum < least) least = sum;
+    end
+    return least;
   endfunction
 
   function automatic real full_waves_per_16();
@@ -970,6 +1015,7 @@ module tess_top_tb;
   task automatic run_workload();
     int probes [3] = '{1, 16, 64};
     real rate;
+    int least;
     for (int i = 0; i < 3; i++) begin
       offer_patch(probes[i], 0);
       wait_drained(2000);
@@ -978,15 +1024,25 @@ module tess_top_tb;
     $display("FIGURE first_wave_cycles %0d", worst_idle_first_wave);
     if (worst_idle_first_wave < 0) fail("no first-wave latency measured");
 
+    // a burst of factor-16 patches offered on every cycle into the idle block, which refills the table on every
+    // cycle until it is full, then patches of factors 16 to 64
     start_measure();
+    bound_check = 1'b1;
+    bound_firsts = 0;
+    for (int i = 0; i < 72; i++) offer_patch(16, 0);
     for (int i = 0; i < 14; i++) offer_patch(random_range(16, 64), 0);
     wait_drained(10000);
+    bound_check = 1'b0;
     measure = 1'b0;
     rate = full_waves_per_16();
-    $display("sustained: %0d full waves of %0d over %0d cycles", measure_full_waves, measure_waves,
-             measure_last_edge - measure_first_edge + 1);
+    least = min_full_waves_in_16();
+    $display("sustained: %0d full waves of %0d over %0d cycles, %0d first waves held to their bound",
+             measure_full_waves, measure_waves, measure_last_edge - measure_first_edge + 1, bound_firsts);
     $display("FIGURE full_waves_per_16_cycles %0.2f", rate);
+    $display("FIGURE least_full_waves_in_16_cycles %0d", least);
     if (rate < 15.0) fail($sformatf("%0.2f full waves per 16 cycles, at least 15 required", rate));
+    if (least < 15) fail($sformatf("%0d full waves in some 16 consecutive cycles, at least 15 required", least));
+    if (bound_firsts < 80) fail($sformatf("only %0d first waves checked against their bound", bound_firsts));
 
     // mark the measured stretch, which sign-off's power item takes as its window
     $display("FIGURE sustained_from_ns %0.3f", measure_first_ns);
@@ -1111,10 +1167,27 @@ module tess_top_tb;
       wait_drained(3000);
     end
     $display("one-wave backlogs done");
+
+    // bursts on every cycle into the idle block with the link ready, which refill the table on every cycle until it
+    // is full: count the ready cycles without a wave while the next patch waits, by factor
+    bound_count_only = 1'b1;
+    for (int factor = 4; factor <= 16; factor++) begin
+      bound_misses = 0;
+      bound_check = 1'b1;
+      for (int i = 0; i < 72; i++) offer_patch(factor, 0);
+      wait_drained(4000);
+      bound_check = 1'b0;
+      $display("FIGURE burst_factor%0d_gap_cycles %0d", factor, bound_misses);
+      if (factor >= BURST_GAP_FREE_FACTOR && bound_misses != 0)
+        fail($sformatf("a burst of factor %0d left %0d ready cycles without a wave while a patch waited", factor,
+                       bound_misses));
+    end
+    bound_count_only = 1'b0;
   endtask
 
   // staging and table fill
   task automatic run_full();
+    int refill_factors [7] = '{1, 2, 3, 4, 5, 6, 16};
     int cumulative;
     int fully_staged;
     int waves [$];
@@ -1155,6 +1228,45 @@ module tess_top_tb;
     ready_mode = READY_HIGH;
     wait_drained(4000);
     check_idle("drained after full");
+
+    // refill a full table on every cycle
+    foreach (refill_factors[i]) refill_full_table(refill_factors[i]);
+  endtask
+
+  // Fill staging and the table with the link held low, then hold the link ready with a patch offered on every cycle,
+  // so that the input refills the table whenever it has room. Once staging's backlog has gone (the first ready cycle
+  // without a wave) the link carries what the dispatcher issues, which a window of 840 cycles counts.
+  task automatic refill_full_table(int factor);
+    int window;
+    int settle;
+    int start_waves;
+    int carried;
+    int least;
+    window = 840;
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 200 + (1500 + window) / wave_count(factor); i++) offer_patch(factor, 0);
+    step(STAGING_CREDITS * 3 + TABLE_WORDS + 40);
+    if (!patch_valid || patch_ready) fail($sformatf("factor %0d: patch_ready did not fall with the table full", factor));
+    ready_mode = READY_HIGH;
+    step(2);
+    settle = 0;
+    while (settle < 1500 && !(wave_ready && !wave_valid)) begin
+      step(1);
+      settle++;
+    end
+    start_waves = waves_checked;
+    step(window);
+    carried = waves_checked - start_waves;
+    if (offers.size() == 0) fail($sformatf("factor %0d: offers ran out inside the window", factor));
+    least = (wave_count(factor) >= 2) ? 1000 : 333;
+    $display("full table refilled on every cycle, factor %0d (%0d waves a patch): %0d waves in %0d cycles", factor,
+             wave_count(factor), carried, window);
+    $display("FIGURE refill_factor%0d_waves_per_1000_cycles %0d", factor, (1000 * carried + window / 2) / window);
+    if ((1000 * carried + window / 2) / window < least)
+      fail($sformatf("factor %0d: %0d waves in %0d cycles with the table refilled on every cycle, at least %0d per 1,000",
+                     factor, carried, window, least));
+    offers.delete();
+    wait_drained(4000);
   endtask
 
   // recurring bank conflict after staging has filled
@@ -1721,11 +1833,11 @@ module tess_top_tb;
     start_run();
     if (test_name != "axi") enable_core();
     case (test_name)
-      "workload": begin watchdog_edges = 8000; run_workload(); end
+      "workload": begin watchdog_edges = 12000; run_workload(); end
       "factors": begin watchdog_edges = 8000; run_factors(); end
       "backpressure": begin watchdog_edges = 12000; run_backpressure(); end
-      "back_to_back": begin watchdog_edges = 12000; run_back_to_back(); end
-      "full": begin watchdog_edges = 6000; run_full(); end
+      "back_to_back": begin watchdog_edges = 30000; run_back_to_back(); end
+      "full": begin watchdog_edges = 40000; run_full(); end
       "staging_conflict": begin watchdog_edges = 6000; run_staging_conflict(); end
       "axi": begin watchdog_edges = 6000; run_axi(); end
       "counters": begin watchdog_edges = 8000; run_counters(); end
