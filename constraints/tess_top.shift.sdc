@@ -10,8 +10,15 @@ set_clock_uncertainty -setup 28 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
 # Hold scan shift on
-# scan_en is 1 in shift mode, which selects SI on every scan flop and holds the clock gates open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 in shift mode, which selects SI on every scan flop. The constant is set on the scan flops' SE pins and
+# not on the port: with SE held at 1, the kit's clock gate turns off the arc that carries the clock's rising edge to
+# GCLK, which would leave every register behind a gate unclocked. The gates' SE pins take scan_en as a timed input
+# (Scan ports, below). A netlist without scan flops (before scan insertion) gets no constant.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "direction == input && name == SE"]
+if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+}
 
 source constraints/tess_common.sdc
 
@@ -32,6 +39,9 @@ set axi_scan_inputs [get_ports {scan_in[6] scan_in[7]}]
 set axi_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 1000 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
+# scan_en reaches the clock gates and the tiles of both clocks; it is timed from clk, whose edges axi_clk's share.
+set_input_delay {*}$core -max 1000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max 1000 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$axi -max 1000 $axi_scan_inputs

@@ -40,16 +40,25 @@ foreach query [concat $functional_unmatched $unmatched] {
     fail "constraint matches nothing: $query"
 }
 
-# Check for unconstrained endpoints in the functional mode
-# In shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so that mode is not checked here.
-puts "checking for unconstrained endpoints (func)"
-read_sdc constraints/$design.func.sdc
-set report [file join [file dirname $::env(STAGE_INPUT)] check_setup.txt]
-check_setup -verbose > $report
-set lines [split [string trim [read [set channel [open $report]]]] "\n"]
-close $channel
-foreach line [lsearch -all -inline -regexp $lines {^Warning}] {
-    fail "check_setup: $line"
+# Check for unconstrained endpoints in both modes
+# Each mode's SDC holds scan_en constant, the functional one at the port and the shift one at the scan flops' SE pins,
+# so both constants are taken back before a mode is read.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "direction == input && name == SE"]
+foreach mode {func shift} {
+    puts "checking for unconstrained endpoints ($mode)"
+    unset_case_analysis [get_ports scan_en]
+    if {[llength $scan_enables] > 0} {
+        unset_case_analysis $scan_enables
+    }
+    read_sdc constraints/$design.$mode.sdc
+    set report [file join [file dirname $::env(STAGE_INPUT)] check_setup_$mode.txt]
+    check_setup -verbose > $report
+    set lines [split [string trim [read [set channel [open $report]]]] "\n"]
+    close $channel
+    foreach line [lsearch -all -inline -regexp $lines {^Warning}] {
+        fail "check_setup ($mode): $line"
+    }
 }
 
 # Check legal placement

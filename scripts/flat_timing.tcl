@@ -111,19 +111,6 @@ foreach tile $tiles {
 }
 puts "read $tile_spef for each tile"
 
-# Hold scan_en at the scan flops in shift mode, not at the clock gates
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1 (the condition of its falling-only arc disables
-# the default arc), which leaves every gated register unclocked. The constant goes to the scan flops' SE pins
-# instead, before the SDC measures the clock arrivals that its port budgets count from.
-rename ::set_case_analysis ::port_set_case_analysis
-proc ::set_case_analysis {value objects} {
-    if {$value eq "1" && [lmap object $objects { get_full_name $object }] eq "scan_en"} {
-        set objects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
-        puts "scan_en held at 1 on [llength $objects] scan flop SE pins"
-    }
-    uplevel 1 [list ::port_set_case_analysis $value $objects]
-}
-
 # Count the port budgets from the top's own registers, as the top's sign-off does
 # The SDC helper leaves out macros by asking OpenROAD's database, which sta lacks, so it would count the tiles'
 # registers too and move every budget by the tiles' own clock tree. While the SDC is read, all_registers leaves
