@@ -221,6 +221,24 @@ is closed when its test or run passed. An open row names its key in
      - Open until the rebuilt top's sign-off run. ``tess_top_tb`` runs
        ``test=reset_core`` and ``test=reset_both`` and the four-state run
        cover the copies on RTL.
+   * - R14
+     - While patches enter on consecutive cycles the table is written at
+       every edge, and the read that refills the next-word register waited
+       for a cycle without a write. Factor-16 patches offered on every cycle
+       into the idle block left the link without a wave at edges 103 to 122
+       with 64 patches waiting. With the table full and refilled whenever it
+       had room, the link carried 286 waves in 1,000 cycles for one-wave
+       patches, 500 at factor 4 and 857 at factor 5.
+     - serious
+     - The read has the port as the next-word register empties. A word that
+       arrives in its cycle waits in one of three write wait registers and is
+       written in a later cycle.
+     - Open until the rebuilt top's sign-off run. ``tess_top_tb`` runs
+       ``test=workload`` (a burst of 72 factor-16 patches into the idle
+       block, each first wave held to its bound, 16-cycle windows),
+       ``test=full`` (refill figures) and ``test=back_to_back`` (bursts of
+       factors 4 to 16) fail on the RTL before the fix and pass after it
+       (runs/29).
 
 Trace of R9
 -----------

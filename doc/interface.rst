@@ -84,13 +84,19 @@ Wave link
 ``wave_valid`` stays high with ``wave_data`` unchanged until the wave is
 taken. ``wave_ready`` may change in any cycle. With ``wave_ready`` held high
 and patches of factor 16 or more waiting, the link carries at least 15 full
-waves in 16 cycles. While waves wait in staging, every cycle with
-``wave_ready`` high carries a wave, so a cycle with ``wave_ready`` low costs the
-link that cycle alone. From an idle block (table empty, dispatcher idle, link
-ready), the first wave of an accepted patch is on the link after the edge
-*E* + ``TILE_LATENCY`` + 7 at the latest, where *E* is the edge at which the
-patch was accepted. A patch queued behind others waits for the waves ahead of
-it.
+waves in every 16 consecutive cycles from the stream's first wave on. While
+waves wait in staging, every cycle with ``wave_ready`` high carries a wave, so
+a cycle with ``wave_ready`` low costs the link that cycle alone.
+
+From an idle block (table empty, dispatcher idle, link ready), the first wave
+of an accepted patch is on the link after the edge *E* + ``TILE_LATENCY`` + 7
+at the latest, where *E* is the edge at which the patch was accepted. A patch
+queued behind others waits for the waves ahead of it. With ``wave_ready`` held
+high and the patches ahead of factor 16 or more, its first wave is on the link
+by the later of edge *E* + ``TILE_LATENCY`` + 7 and the cycle after the last
+wave ahead of it. Smaller patches ahead can leave cycles without a wave while
+patches are offered on every cycle, because the table then serves a write in
+almost every cycle (plan, Dispatch and staging).
 
 Register map
 ------------

@@ -222,8 +222,9 @@ unit                   level  function
 =====================  =====  =====================================================================
 patch input and setup  top    registers the patch, decodes cull and clamp, computes *S*\ (1) to
                               *S*\ (32) in closed form in two stages and forms the table word
-patch table            top    a FIFO of 64 table words in two 64x256 SRAMs, with a next-word register
-                              ahead of the dispatcher and the bypass of R10
+patch table            top    a FIFO of 64 table words in two 64x256 SRAMs, with three write wait
+                              registers, a next-word register ahead of the dispatcher and the
+                              bypass of R10
 dispatcher             top    loads one table word per patch into the broadcast register and
                               issues one wave per cycle, lane *l* getting triangle 16\ *i* + *l*
 broadcast              top    the table word register and the per-lane valid and triangle
@@ -265,6 +266,38 @@ The dispatcher loads the next patch's table word at the edge at which it
 issues the current patch's last wave, from the next-word register, so that
 consecutive patches leave no gap. A patch of factor 17 gives 27 full waves in
 28, which leaves no room for a gap at the 15 in 16 of the requirements.
+
+The table's SRAMs have one port between them, and every accepted patch that is
+not culled writes a word three edges after it is accepted. The read that
+refills the next-word register is issued as the register empties, at the edge
+at which the dispatcher takes its word, and it has the port ahead of any
+write. A word that arrives in the read's cycle waits in one of three write
+wait registers and is written in a later cycle without a read. The read's
+word is in the next-word register two edges after the take, so a patch of two
+or more waves is followed without a gap while a wait register is free. When
+all three are held and a word arrives, the read waits for the next cycle
+without one.
+
+While patches are offered on every cycle, the input refills the table on every
+cycle, and each read of the next-word register costs the writes a cycle that
+only a pause in the input gives back. The table then decides the gaps between
+patches, as ``tess_top_tb`` measures them (runs/29):
+
+=============================================  ==========================================
+case                                           link, with ``wave_ready`` held high
+=============================================  ==========================================
+72 patches offered on every cycle into the     no cycle without a wave from factor 12 up;
+idle block                                     3 to 41 cycles lost a burst for factors
+                                               4 to 11
+table full, a patch offered whenever           1,000 waves in 1,000 cycles from factor 4
+``patch_ready`` is high                        up; 333 for one-wave patches (factors 1
+                                               to 3)
+=============================================  ==========================================
+
+A one-wave patch needs one read and one write of the table, and the
+dispatcher's parity rule puts the next patch's wave three cycles after the
+take, so one-wave patches leave the link two cycles in three while the table
+is refilled.
 
 A staging read is issued from registered state alone, whenever staging holds
 a wave and its bank is not being written. The data reaches the queue at the
