@@ -58,8 +58,8 @@ port               width  dir  meaning
 =================  =====  ===  ==============================================================
 
 Whenever ``in_valid`` is high, ``in_triangle`` must be a triangle of the
-patch whose table word is on ``in_table`` (below *S*\ (32)). The tile's
-assertions check this, and the top's dispatcher never breaks it.
+patch whose table word is on ``in_table`` (below *S*\ (32)). The top's
+dispatcher keeps this rule, and the tile does not check it.
 
 The tile has no back-pressure. A triangle sampled with ``in_valid`` high at
 edge *e* leaves on ``out_valid`` and ``out_record`` after edge
@@ -71,12 +71,17 @@ Patch input
 ``patch_ready`` is high when ``ENABLE`` is set, the core is out of reset and
 the patch table has room for every patch already accepted and the one
 offered. A culled patch (factor 0) is accepted and counted like any other,
-and takes no table entry. The table holds 64 patch words. Patches may be
-offered on consecutive cycles.
+and takes no table entry. The table holds 64 patch words and its next-word
+register one more, behind the patch being dispatched. Room is judged two words
+ahead, so 64 or 65 patches wait when ``patch_ready`` falls for lack of room.
+Patches may be offered on consecutive cycles.
 
-When ``ENABLE`` falls, ``patch_ready`` falls after at most two ``clk`` edges.
-A patch accepted before that is processed in full, including one that is being
-dispatched, and its waves leave as usual.
+When ``ENABLE`` is set at ``axi_clk`` edge *W*, ``patch_ready`` can rise
+after ``clk`` edge *W* + 1, so a patch can be accepted at edge *W* + 2. After a
+core reset in which ``rst_n`` is last sampled low at edge *R*, a patch can be
+accepted at edge *R* + 4. When ``ENABLE`` falls, ``patch_ready`` falls after
+at most two ``clk`` edges. A patch accepted before that is processed in full,
+including one that is being dispatched, and its waves leave as usual.
 
 Wave link
 ---------
@@ -101,10 +106,11 @@ almost every cycle (plan, Dispatch and staging).
 Register map
 ------------
 
-All registers are 32 bits wide and are read over the AXI4-Lite slave. An
-unmapped address reads as zero, and a write to it or to a read-only register
-is ignored. Every access gets an OKAY response. ``wstrb`` selects the bytes
-written.
+All registers are 32 bits wide and are read over the AXI4-Lite slave.
+Address bits 1:0 are ignored. Bits outside the named fields read as zero, and
+writing them has no effect. An unmapped address reads as zero, and a write to
+it or to a read-only register is ignored. Every access gets an OKAY response.
+``wstrb`` selects the bytes written.
 
 =======  ==================  ======  ===============================================================
 offset   name                access  contents
@@ -124,9 +130,11 @@ offset   name                access  contents
 =====  ==================  ===============================================================
 bit    ``STATUS`` field    meaning
 =====  ==================  ===============================================================
-0      ``BUSY``            a patch is held anywhere in the core
+0      ``BUSY``            a patch, or a wave of it, is held anywhere in the core (until
+                           its last wave is taken, which a read shows one edge before
+                           ``WAVES`` counts it)
 1      ``TABLE_EMPTY``     the patch table holds no word
-2      ``TABLE_FULL``      ``patch_ready`` is held low for lack of room
+2      ``TABLE_FULL``      the table has no room for another patch, whatever ``ENABLE``
 3      ``STAGING_EMPTY``   every staging credit is free
 4      ``STAGING_FULL``    no staging credit is free
 8      ``RESERVED_ERROR``  sticky: a patch with a nonzero reserved field was accepted
@@ -195,9 +203,14 @@ reset           what it does alone                                              
                 the tile pipelines, staging and its credits, the output queue, the
                 counters and ``RESERVED_ERROR``. Every patch held is dropped, and no
                 wave of it leaves. The AXI registers keep their values.
-``axi_rst_n``   returns ``CONTROL`` to its defaults, so ``ENABLE`` falls and the core      2 ``axi_clk`` cycles
-                stops accepting patches but emits all that it holds. A pending AXI
-                response is dropped. The counters keep counting.
+``axi_rst_n``   returns ``CONTROL`` to its defaults, so ``ENABLE`` falls and the core    2 ``axi_clk`` cycles
+                stops accepting patches but emits all that it holds. ``CONTROL`` is
+                cleared at the second ``axi_clk`` edge at which the pin is sampled
+                low, which acts on ``patch_ready`` as a write that clears ``ENABLE``
+                at that edge. A pending AXI response is dropped. The counters keep
+                counting. A write whose address and data are both held at the first
+                ``axi_clk`` edge at which the pin is sampled low is made (a ``CLEAR``
+                there clears the counters), and its response is dropped.
 ==============  ======================================================================  ==========================
 
 ``rst_n`` is distributed through three register ranks (one at the pin, one
