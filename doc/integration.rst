@@ -6,8 +6,8 @@ Arcosolium-TESS integration
 the same die through runs/19). The 16 tiles stand in two rows of eight in the
 middle, the two patch table SRAMs at the north edge and the 16 staging SRAMs
 in one row along the south edge. Patches and the AXI4-Lite slave enter at the
-north edge, and the 2,048-bit wave link leaves at the south edge, each lane
-below the staging SRAM that holds it. The core runs on ``clk`` (938 ps) and
+north edge, and the 2,048-bit wave link leaves in lane order from the middle
+of the south edge. The core runs on ``clk`` (938 ps) and
 the AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by two outside the
 block. The protocol at every port and the register map are specified in
 :doc:`interface`, and the design in :doc:`plan`.
@@ -27,8 +27,9 @@ The signal pins stand on the die edge, on M5 at the north and south edges
 and on M4 at the west and east edges. Each is 0.024 um wide and reaches
 0.192 um into the die. North and south pins are listed from west to east,
 west and east pins from south to north. Positions are pin centres along the
-edge, from ``flow/tess_top/floorplan.tcl``, which has not changed since
-runs/16, so the routed top of runs/19 carries the same pins.
+edge, from ``flow/tess_top/floorplan.tcl``. The routed tops of runs/19 and
+runs/25, and the views in ``views/``, have the same pins except ``wave_data``,
+whose lanes lie below their staging SRAMs there.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,7 @@ runs/16, so the routed top of runs/19 carries the same pins.
    * - south
      - M5
      - ``wave_data[0]`` to ``wave_data[1023]`` (lanes 0 to 7)
-     - x 3.324 to 347.052
+     - x 189.276 to 347.100
    * - south
      - M5
      - ``wave_valid``, ``rst_n``, ``wave_ready``
@@ -69,7 +70,7 @@ runs/16, so the routed top of runs/19 carries the same pins.
    * - south
      - M5
      - ``wave_data[1024]`` to ``wave_data[2047]`` (lanes 8 to 15)
-     - x 349.356 to 693.084
+     - x 349.260 to 507.132
    * - west
      - M4
      - ``scan_en``, ``scan_in[6]``, ``scan_in[7]``

@@ -506,7 +506,7 @@ east edge              scan outputs
 =====================  ======================================================================
 
 ``rst_n`` sits beside ``wave_valid`` because it gates that output within the
-link's 610 ps output budget. At the north centre it left 210 ps for a 430 um
+link's 610 ps output budget. At the north centre it left 200 ps for a 430 um
 crossing, and the top's placement missed by 230.6 ps (runs 08 and 09, R5). The
 same gate on ``patch_ready`` at the north edge has 390 ps for the crossing. The
 scan inputs of chains 0 to 5 moved from the west edge to the north edge
@@ -680,16 +680,17 @@ interface                input       output      room left inside the block (set
 patch input              420 ps      420 ps      490 ps from the pin to the input register
 wave output link         610 ps      610 ps      300 ps from the queue registers to the pin
 AXI4-Lite (``axi_clk``)  750 ps      750 ps      1,098 ps
-``rst_n``                100 ps      —           210 ps from the pin through the gate to
-                                                 ``wave_valid`` and ``patch_ready``
+``rst_n``                100 ps      —           200 ps from the pin through the gate to
+                                                 ``wave_valid``, 390 ps to ``patch_ready``
 ``axi_rst_n``            750 ps      —           1,098 ps less the AXI output delay path
 =======================  ==========  ==========  ================================================
 
 ``wave_ready`` has 300 ps from the pin to the head pointer registers, or
 about 255 ps after the derates, so it drives only those registers. The
 ``rst_n`` budget follows from the wave link: 938 − 28 − 610 leaves 300 ps for
-the reset's input delay, the wire from the north pin to the gate at the south
-edge and the gate itself, and 100 ps of that is given to the outside.
+the reset's input delay, the wire from the pin at the south centre to the gate
+on ``wave_valid`` and the gate itself. The outside is given 100 ps of that,
+which leaves 200 ps for the wire and the gate.
 
 The tile is timed as a partition with budgets against the top's broadcast
 register and the staging SRAMs:
