@@ -178,10 +178,13 @@ cycle
 clear of ``RESERVED_ERROR`` and a new error        the clear wins
 patch offered as the table fills                   ``patch_ready`` is already low, so the patch waits and is not lost
 staging read and write to one bank in one cycle    the write wins, and the read waits one cycle
-new table word while the FIFO is empty and the     the word bypasses the table SRAMs into the broadcast register
-dispatcher loads a word
+new table word while the FIFO and the next-word    the word bypasses the table SRAMs into the broadcast register
+register are empty and the dispatcher loads one
 new table word while the FIFO holds words or a     the word is written to the table FIFO, behind the others
 FIFO read is in flight
+new table word and the next-word register's read   the read has the port, and the word waits in one of three write
+in one cycle                                       wait registers; with all three held, the word is written and the
+                                                   read waits
 ``ENABLE`` falls mid-patch                         no new patch is accepted, and every accepted patch is emitted in full
 ``CONTROL`` write during a core reset              made as usual
 =================================================  ====================================================================
