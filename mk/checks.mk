@@ -34,7 +34,7 @@ endif
 .PHONY: check-route-tile check-route-top check-floorplan-tile-final check-floorplan-top-final flat-timing \
 	flat-placed-views check-route-bad check-route-bad-fanout check-route-bad-clone check-route-bad-slvt \
 	check-route-bad-spread check-floorplan-bad check-floorplan-bad-outline check-floorplan-bad-channel check-floorplan-bad-keepout \
-	check-floorplan-bad-wire flat-timing-bad
+	check-floorplan-bad-lanes check-floorplan-bad-wire flat-timing-bad
 
 # Fanout, clones, SLVT share and stage spread of the routed levels
 # The databases are read as they stand and are never prerequisites, because their rules would start the flow.
@@ -145,11 +145,16 @@ check-floorplan-bad-keepout:
 	$(call expect_failure,tess_top_keepout,tests/cases/check_floorplan_keepout.tcl,$(TOP)/db/3_place.odb,scripts/check_floorplan.tcl,^FAIL: cell .* sits in the keep-out of u_tile,\
 		DESIGN=tess_top SDC=constraints/tess_top.func.sdc $(CHECK_TOP_LIBERTY))
 
+# The lane case moves lane 0's pins of the placed top into lane 1's slot
+check-floorplan-bad-lanes:
+	$(call expect_failure,tess_top_lanes,tests/cases/check_floorplan_lanes.tcl,$(TOP)/db/3_place.odb,scripts/check_floorplan.tcl,^FAIL: wave_data.0. at x .* is outside lane 0.s slot,\
+		DESIGN=tess_top SDC=constraints/tess_top.func.sdc $(CHECK_TOP_LIBERTY))
+
 check-floorplan-bad-wire:
 	$(call expect_failure,tess_tile_wire,tests/cases/check_floorplan_wire.tcl,$(CHECK_TILE_DB),scripts/check_floorplan.tcl,^FAIL: signal wire of .* on M7. above M6$$,\
 		DESIGN=tess_tile SDC=constraints/tess_tile.func.sdc)
 
-check-floorplan-bad: check-floorplan-bad-outline check-floorplan-bad-channel check-floorplan-bad-keepout check-floorplan-bad-wire
+check-floorplan-bad: check-floorplan-bad-outline check-floorplan-bad-channel check-floorplan-bad-keepout check-floorplan-bad-lanes check-floorplan-bad-wire
 
 # Show flat timing failing with both clocks 25% faster
 flat-timing-bad: FLAT_OUT := $(CHECKS)/bad/flat

@@ -158,27 +158,25 @@ if {$design eq "tess_tile"} {
     foreach pattern {scan_in\\[[67]\\] scan_en} { incr count [check_side $pattern west] }
     foreach pattern {scan_out*} { incr count [check_side $pattern east] }
 
-    # Hold each wave lane under its staging macro, in lane order
+    # Hold each wave lane to its 20 um slot about the die's centre, in lane order (plan, Floorplan)
+    set die [$block getDieArea]
+    set centre [expr {([microns [$die xMin]] + [microns [$die xMax]]) / 2.0}]
+    set link_slot 20.0
     set previous -1
     for {set lane 0} {$lane < 16} {incr lane} {
-        set column [expr {$lane / 2}]
-        set bank [expr {$lane % 2 ? "b" : "a"}]
-        set macro [$block findInst "u_stage_${bank}_$column/u_macro"]
-        if {$macro eq "NULL"} {
-            fail "no staging macro u_stage_${bank}_$column/u_macro"
-            continue
-        }
-        set box [$macro getBBox]
-        set slot_low [expr {[microns [$box xMin]] - 12.0}]
-        set slot_high [expr {[microns [$box xMax]] + 12.0}]
+        set slot_low [expr {$centre + ($lane - 8) * $link_slot}]
+        set slot_high [expr {$slot_low + $link_slot}]
         for {set bit [expr {128 * $lane}]} {$bit < 128 * ($lane + 1)} {incr bit} {
             lassign [pin_centre "wave_data\[$bit\]"] x y
             if {$x < $previous} { fail "wave_data\[$bit\] is out of lane order" }
-            if {$x < $slot_low || $x > $slot_high} { fail "wave_data\[$bit\] is not under [$macro getName]" }
+            if {$x < $slot_low || $x > $slot_high} {
+                fail [format "wave_data\[%d\] at x %.2f um is outside lane %d's slot, %.2f to %.2f um" $bit $x $lane \
+                    $slot_low $slot_high]
+            }
             set previous $x
         }
     }
-    pass "$count ports on their edges, wave lanes in order under their staging macros"
+    pass "$count ports on their edges, wave lanes in order in their 20 um slots about the centre"
 }
 
 # Macros: orientation and keep-outs
