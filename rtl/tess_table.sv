@@ -83,7 +83,7 @@ module tess_table
 
   // the read that refills the next-word register has the port as the register empties, unless a word arrives with
   // every wait register held
-  assign read_go = (count != '0) & (~held_valid | take) & ~read_pending & ~(wait_full & store);
+  assign read_go = (count != '0) & (~held_valid | take) & ~read_pending & ~(wait_full & word_valid);
 
   // otherwise the oldest waiting word is written, else the arriving word, which waits behind any others
   assign wait_write = ~read_go & ~wait_empty & ~wait_to_held;
@@ -95,7 +95,9 @@ module tess_table
   assign memory_enable = write_go | read_go;
   assign memory_write = write_go;
   assign memory_address = write_go ? write_pointer : read_pointer;
-  assign memory_write_data = wait_write ? wait_head_word : word;
+  // Writes take the oldest waiting word whenever one waits, so the data select is registered state and not the late
+  // port arbitration.
+  assign memory_write_data = wait_empty ? word : wait_head_word;
 
   // count words in setup, in the wait registers and in the FIFO
   assign leaves = read_go | bypass | to_held | wait_to_held;
@@ -131,10 +133,12 @@ module tess_table
     end
   end
 
+  // The tail entry loads every arriving word that the FIFO may queue, whether or not it is pushed, so that the gate's
+  // enable comes from registers. The tail entry is free, or is the head being popped in that cycle when all are held.
   for (genvar entry = 0; entry < WAIT_DEPTH; entry++) begin : g_wait
     tess_clock_gate u_wait_gate (
       .CLK  (clk),
-      .ENA  (wait_push & (wait_tail == WAIT_BITS'(entry))),
+      .ENA  (word_valid & ~fifo_clear & (wait_tail == WAIT_BITS'(entry))),
       .SE   (scan_en),
       .GCLK (wait_clock[entry])
     );
@@ -169,7 +173,7 @@ module tess_table
   );
 
   always_ff @(posedge held_clock) begin
-    held_word <= read_pending ? memory_read_data : (wait_to_held ? wait_head_word : word);
+    held_word <= read_pending ? memory_read_data : (wait_empty ? word : wait_head_word);
   end
 
   // offer the held word, else a word that may bypass
