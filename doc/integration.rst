@@ -208,11 +208,11 @@ ports (functional mode)                            clock        input (ps)      
 ``axi_rst_n``                                      ``axi_clk``  750, 0
 ``scan_in[5:0]``, ``scan_out[5:0]``                ``clk``      188, 0           188, 0
 ``scan_in[7:6]``, ``scan_out[7:6]``                ``axi_clk``  375, 0           375, 0
-``scan_en``                                        none         held at 0
+``scan_en``                                        ``clk``      held at 0
 =================================================  ===========  ===============  ===============
 
-In the shift mode both clocks have a 5.0 ns period, ``scan_en`` is held
-at 1, and every scan port has 1,000 ps in and out on its chain's clock. The
+In the shift mode both clocks have a 5.0 ns period, and every scan port has
+1,000 ps in and out on its chain's clock, ``scan_en`` on ``clk``. The
 functional ports keep their functional budgets, so that no path is left
 unconstrained while shifting.
 
@@ -247,11 +247,16 @@ Segment 4\ *j* + *c* is chain *c* of tile *j*, which holds 814 flops
 1,477 a chain (runs/18). The scan shift simulation passed through every chain
 of the routed top's netlist (``make scan-top``, runs/18).
 
-``scan_en`` is held by case analysis in both modes, so no path from it is
-timed. The flow's own timing, which leaves it free, found its worst paths
-starting at ``scan_en``, 992.7 ps late at the 938 ps period (runs/18). Change
-it only while both clocks are stopped, because nothing shows that it settles
-within a shift period.
+In the functional mode ``scan_en`` is held at 0 at the port. In the shift
+mode the constant 1 is set on the scan flops' SE pins and not on the port,
+because the kit's clock gate passes no rising edge to its output while its
+SE is held at 1, which would leave every register behind a gate unclocked.
+The clock gates' and the tiles' ``scan_en`` pins are then timed from the port
+against ``clk`` in the shift mode, and the scan flops' SE pins are not timed
+in either mode. The flow's own timing, which leaves ``scan_en`` free at the
+938 ps period, found its worst paths starting there, 992.7 ps late (runs/18).
+Change ``scan_en`` only while both clocks are stopped, because nothing shows
+that it settles at every scan flop within a shift period.
 
 Power and routing layers
 ------------------------

@@ -435,7 +435,7 @@ reset net small.
 mode    ``clk``      ``axi_clk``  held by case analysis
 ======  ===========  ===========  ==========================================
 func    938 ps       1,876 ps     ``scan_en`` = 0
-shift   5.0 ns       5.0 ns       ``scan_en`` = 1
+shift   5.0 ns       5.0 ns       ``scan_en`` = 1 at the scan flops' SE pins
 ======  ===========  ===========  ==========================================
 
 Every flop is a scan flop and every clock gate is an integrated gate whose
