@@ -55,6 +55,8 @@ converged after 10 congestion iterations; [8] trial r12's detailed route,
 stopped after its sixth iteration with 13,404 violations; r13's own detailed
 route ended with 5 markers and its extraction read −19.3 ps and −2.3 ps
 before the ECO.
+Run 29: the tile's whole sign-off run on the rebuild from synthesis (func
+setup at SS, hold at FF); the top's rebuild at dc8a576 is given in the record.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -87,4 +89,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 26    top        placement       −206.5      −3,870         −147.4    —          —    8,323.5 cells   ``26-top-link-place.rst``
 27    top        global route    −58.4       −1,249         +2.4      0 [7]      —    —               ``27-top-link-tree.rst``
 28    top        global route    +1.5        0              −0.7      0          [8]  —               ``28-top-queue-spread.rst``
+29    both       tile sign-off   +196.4      0              +6.7      —          0    —               ``29-table-read-rebuild.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

@@ -10,7 +10,7 @@ tess_tile,period_ns,0.938
 tess_tile,power_mw,12.5324
 tess_tile,setup_slack_ns,0.196366
 tess_tile,synth_cells,21967
-tess_tile,timed_endpoints,13172
+tess_tile,timed_endpoints,13185
 tess_tile,wire_length_um,87841.7
 tess_top,bench_backpressure_random_waves_per_ready_pct,100
 tess_top,bench_backpressure_waves_per_ready_pct,100

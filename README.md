@@ -13,7 +13,9 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
 938 ps (run 10, repeated after each rebuild in runs 15 and 16, and with the
-release bars in run 25, and again after its rebuild from placement in run 26). The top is routed to GDS, and an ECO stage after
+release bars in run 25, and again after its rebuilds in runs 26 and 29, the
+last with the shift mode's constant at the scan flops). The top's signed-off
+figures below are run 25's, of the RTL before R3 and R14. The top is routed to GDS, and an ECO stage after
 detailed routing repairs slew and hold and splits long clock leaves (run 25).
 Its whole sign-off run prints SIGNOFF OPEN and passes LVS, the sampled DRC
 windows, the grid, the static drop, the clocks and the function checks (since the RTL change of run 26 the mutant item misses its bar, below). Setup misses by 262.5 ps
@@ -22,7 +24,8 @@ the same port, 72 pins miss the slew limit at SS, and one router marker
 remains. R3 needs a change of the link and a rebuild of the top, so the top
 cannot close on run 25's design. The RTL is frozen at commit d4b16c9, with
 the later changes that `doc/design_review.rst` gives their reasons for (R9,
-R13, and R3 in commits 7c9b215, 4f2f524 and defca0e).
+R13, R3 in commits 7c9b215, 4f2f524 and defca0e, and R14 in commits 3f5c9ba
+and dc8a576).
 
 Run 25 and the views in `views/` come from the RTL before commit 7c9b215.
 Since then the output queue registers `wave_ready` beside its pin and applies
@@ -55,9 +58,9 @@ below are still run 25's.
 
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
-| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26 | |
-| top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` | runs/25, 26 | |
-| top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`; 26 of 30 before | runs/26 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
+| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
+| top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` and on R14's table | runs/25, 26, 29 | |
+| top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
 | top layout: LVS, DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
 | top static drop | closed (estimate) | VDD 1.30%, VSS 1.89% against 2.0% | runs/25 | as above; 2 mW a SRAM, typical-only view |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
@@ -65,7 +68,7 @@ below are still run 25's.
 | top hold | open | met at SS; −16.0 ps at TT, −27.1 ps at FF, 3 endpoints | runs/25 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
 | top slew | open | 72 pins at SS, worst 445.0 ps against 320 (run 23: 182) | runs/25 | long detoured nets that the ECO's repair reads as met on its Steiner estimate |
 | top routing | open | one M6 spacing marker between a table-word column net and a tile's obstruction | runs/25 | left by the ECO's detailed route after 64 iterations; not repaired |
-| top views in `views/` | written | abstract, Liberty at SS, TT and FF, SDC of both modes, equal to the rebuilt ones | runs/25 | |
+| top views in `views/` | open | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 25's database | runs/25 | they are of the RTL before R3 and R14, and `views/tess_top.shift.sdc` holds `scan_en` at the port, which leaves every register behind a clock gate unclocked in shift mode; they are written again from the rebuilt top |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
 records in `runs/` give the history of each figure.
@@ -77,13 +80,15 @@ cb64460 and those of run 25 at commit 410b98d.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| full waves per 16 cycles, factors 16 and up, link ready | at least 15 | 15.94 | runs/25, top bench `test=workload` |
+| full waves per 16 cycles, factors 16 and up, link ready | at least 15 in every 16 consecutive cycles | 15.94 over the stretch, at least 15 in every window, with a burst of 72 factor-16 patches into the idle block | runs/29, top bench `test=workload` |
+| first wave behind patches of factor 16 and up, link ready | by the later of E + `TILE_LATENCY` + 7 and the cycle after the last wave ahead | every one of 86 | runs/29, top bench `test=workload` |
+| full table refilled on every cycle, link ready | the plan's figures | 1,000 waves per 1,000 cycles from factor 4 up, 333 at factors 1 to 3 | runs/29, top bench `test=full` |
 | the same after staging has filled, factor 17 | at least 15 | 15.47 | runs/25, top bench `test=staging_conflict` |
 | ready cycles carrying a wave while waves wait, `wave_ready` low one cycle in eight and at random | every one | 100.0% and 100.0% | runs/25, top bench `test=backpressure` |
-| first wave from an idle block | at most 27 cycles | 20 | runs/25, top bench `test=workload` |
+| first wave from an idle block | at most 27 cycles | 20 | runs/29, top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
-| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15 and runs/16 |
-| tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast) | runs/10 |
+| tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15, 16 and 29 |
+| tile setup and hold WNS, extracted | 0 ps | +196.4 ps setup (slow), +6.7 ps hold (fast); shift mode +3,290.4 ps and +6.7 ps | runs/10, 29 |
 | tile stage spread after route | at most 141 ps | 64.7 ps, s02 to s13 | runs/10, `make check-route-tile` |
 | tile SLVT share | at most 32% | 0.4% | runs/10, `make check-route-tile` |
 | tile register fanout after route | at most 24 sinks | 9 | runs/10, `make check-route-tile` |
@@ -117,11 +122,12 @@ reads no VCD or SAIF file, so the activity always carries the netlist's own
 names, and the item fails unless 95% of the pins carry simulated activity.
 
 The activity is counted over the sustained stretch of that run, from the first
-to the last wave of the link measurement: factors 16 to 64, the link ready,
-the pipeline already full. The bench prints the window's ends as
-`FIGURE sustained_from_ns` and `FIGURE sustained_to_ns` (511.679 and
-3529.225 ns, 3,217 cycles), and `[power]` in `signoff/tess_top.toml` names
-them. Reset, the idle probes, the drain and the closing register reads stay
+to the last wave of the link measurement: a burst of 72 factor-16 patches
+into the idle block, then factors 16 to 64, the link ready. The bench prints
+the window's ends as `FIGURE sustained_from_ns` and `FIGURE sustained_to_ns`
+(511.679 and 3782.485 ns, 3,488 cycles, since run 29; the power figures below
+were taken over run 25's window, 511.679 to 3529.225 ns, without the burst),
+and `[power]` in `signoff/tess_top.toml` names them. Reset, the idle probes, the drain and the closing register reads stay
 out. Because the window is given by figure names, sign-off runs the workload
 on the netlist twice, once to read them.
 
@@ -215,7 +221,7 @@ target that feeds it a bad input and expects it to fail.
 | scan shift through every chain (Verilator) | `scan-tile`, `scan-top` | `scan-tile-broken` |
 | four-state run, no control output unknown after reset (Icarus) | `xcheck-tile`, `xcheck-top` | `xcheck-tile-broken`, `xcheck-top-broken` |
 | register fanout, clones on chains, SLVT share, stage spread | `check-route-tile`, `check-route-top` | `check-route-bad` |
-| outline, utilization, channels, pins, signal wires up to the top signal layer, chains | `check-floorplan-tile-final`, `check-floorplan-top-final` | `check-floorplan-bad` |
+| outline, utilization, channels, pins (each wave lane in its 20 um slot about the centre, in lane order), signal wires up to the top signal layer, chains | `check-floorplan-tile-final`, `check-floorplan-top-final` | `check-floorplan-bad` |
 | flat timing of both levels in OpenSTA, with the setup violators inside the tiles counted apart | `flat-timing` | `flat-timing-bad` |
 | the top's power by level from a sign-off run | `power-levels-top` | `power-levels-case` |
 | the top's abstract placed in an empty die, against its netlist's ports, VDD and VSS on M9, M1 to M7 blocked | `check-views-top` | `check-views-top-bad` |
@@ -225,7 +231,11 @@ target that feeds it a bad input and expects it to fail.
 Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
 earlier sessions; `check-floorplan-bad-keepout` in run 18,
-`check-floorplan-bad-wire` in run 25). On the top's ECO database of run 25:
+`check-floorplan-bad-wire` in run 25, `check-floorplan-bad-lanes` in run 29).
+The floorplan check held each lane under its staging SRAM until run 29, and
+run 25's pass of `check-floorplan-top-final` was on that rule and run 25's
+pin map; the check with the lane slots passes on run 29's placed top (`make
+check-top`) and has not yet run on a final top. On the top's ECO database of run 25:
 `check-route-top`, `check-floorplan-top-final`, `scan-top`,
 `xcheck-top-netlist` and `check-views-top` pass, and `flat-timing` fails on
 setup in func mode and on hold at FF in both modes, with the top's own
