@@ -105,7 +105,34 @@ hold WNS, FF             +6.7 ps          +6.7 ps
 The top
 -------
 
-The top was rebuilt from synthesis at dc8a576 (``make route-top``).
+The top was rebuilt from synthesis at dc8a576 (``make route-top``, four
+threads to the tree stage and eight after it): synthesis to the grid 3 min,
+placement 35 min, tree stage 42 min, global-route stage 64 min. Placement
+passes ``make check-top`` in both modes, with the new lane check. Figures in
+func mode at SS with propagated clocks and the derates, read with
+``scripts/trials/measure_guides.tcl`` on the global-route stage's guides and
+with a func-mode session on the tree database (run 28's trial r13 for
+comparison, on the RTL before R14)::
+
+   stage                          r13 (run 28)          run 29
+   tree, setup WNS / TNS          -156.5 ps / -7.4 ns   -139.8 ps / -17.5 ns (398 endpoints)
+   tree, hold                     +8.5 ps               -21.0 ps (flow mode, after its repair: +7.0 ps)
+   global route, guides, setup    +1.5 ps               -25.9 ps (3 endpoints, TNS -32.4 ps)
+   global route, guides, hold     -0.7 ps               +6.9 ps
+   wave_data / wave_ready         +26.8 / +26.6 ps      +13.9 / -5.3 ps
+   estimated slew misses          11 (362.2 ps)         3 (351.6 ps)
+   register taps' means           668.2 to 700.4 ps     656.5 to 707.4 ps (mean 695.8)
+   hold buffers, grt stage        912                   727
+
+The worst guide endpoint is ``u_dispatch/lane_triangle[5]`` (-25.9 ps), from
+the table's count through the dispatcher's ``take`` and a chain of wire
+repeaters along the dispatcher, then ``link_ready`` (``wave_ready``'s input,
+-5.3 ps), which the ECO stage's ``link_ready_delays`` answers after the route,
+and ``u_tile_1`` (-1.2 ps). The global route converged with no overflow,
+2,386,968 um, 12.63% of the resources. One register tap
+(``clock_register_tap_37``, 43 registers) sits 39.3 ps below the registers'
+mean, against the plan's 30 ps; it is not traced, nor is the tree stage's
+func-mode hold, which reads worse than the flow mode's that its repair met.
 
 CI
 --

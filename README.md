@@ -54,6 +54,21 @@ misses (run 28). The ECO, the final stages and the sign-off run of this
 design had not finished when run 28 was recorded, so the signed-off figures
 below are still run 25's.
 
+Run 29 mends three faults and rebuilds both levels from synthesis. The
+table's read of the next-word register now has the SRAM port ahead of the
+writes, with three write wait registers, so patches offered on every cycle
+no longer starve it (R14). Both shift SDCs hold `scan_en` at the scan flops'
+SE pins instead of the port, because the kit's clock gate passes no clock
+edge while its SE is held at 1, and the floorplan check holds each wave lane
+to its 20 um slot about the centre. The top bench's new checks fail on the
+RTL before R14 and pass on it, the tile's rebuilt views are equal to those in
+`views/` and its whole sign-off run passes in both modes. The rebuilt top's
+global-route stage reads, on its guides in func mode, setup −25.9 ps at SS
+(3 endpoints), hold +6.9 ps, `wave_data` +13.9 ps and `wave_ready`
+−5.3 ps (run 29). Its detailed route was running when run 29 was recorded,
+and its ECO, final stages, views and sign-off are the next work
+(`top-rebuild-r14` in `signoff/pending`).
+
 ## Closed and open
 
 | item | state | figure | run | cause, or what closed it |
