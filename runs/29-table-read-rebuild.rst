@@ -134,17 +134,33 @@ and ``u_tile_1`` (-1.2 ps). The global route converged with no overflow,
 mean, against the plan's 30 ps; it is not traced, nor is the tree stage's
 func-mode hold, which reads worse than the flow mode's that its repair met.
 
+The detailed route (eight threads) started after the global-route stage. Its
+violations after each iteration::
+
+   iteration        0       1
+   run 29      33,422  10,314
+   run 25's    21,226   4,420
+   r12         53,905  27,106
+
+Each iteration took 30 to 45 minutes beside the other runs. The route was
+still running when the session landed, which ends it, so the next session
+starts the top again at ``5_2_route`` from the saved global-route database.
+
 CI
 --
 
 ``.ci/run`` from a fresh clone with an empty HOME passed in 21 min 24 s at
-bf5887d, beside the top's tree stage.
+bf5887d, beside the top's tree stage, and in 24 min 51 s at cfb0f1f, beside
+its eight-thread detailed route. The bench's runs are longer than before
+(``test=full`` about 20,600 cycles, ``test=back_to_back`` about 19,200), and
+the mutant item repeats them; the item took 12 min 42 s at -j 4.
 
 Not done in this run
 --------------------
 
-- The top's later stages, its sign-off run in both modes, flat timing, the
-  own checks on the final top and its views (below the top's section).
+- The top's detailed route (stopped by the landing), ECO, final stages, its
+  sign-off run in both modes, flat timing, the own checks on the final top
+  and its views.
 - ``constraints/tess_top.func.sdc`` still speaks of the wire from the north
   pin in the comment on ``rst_n``; the SDC is an input of every stage of the
   top, so the comment waits for the next change that rebuilds it.
