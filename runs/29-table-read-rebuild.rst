@@ -137,14 +137,20 @@ func-mode hold, which reads worse than the flow mode's that its repair met.
 The detailed route (eight threads) started after the global-route stage. Its
 violations after each iteration::
 
-   iteration        0       1
-   run 29      33,422  10,314
-   run 25's    21,226   4,420
-   r12         53,905  27,106
+   iteration        0       1       2
+   run 29      33,422  10,314  10,836
+   run 25's    21,226   4,420   3,315
+   r12         53,905  27,106  26,513
 
-Each iteration took 30 to 45 minutes beside the other runs. The route was
-still running when the session landed, which ends it, so the next session
-starts the top again at ``5_2_route`` from the saved global-route database.
+Iteration 2's markers lie mostly on M2 and M3 (end-of-line keep-out 3,264
+and 1,077, shorts 725 and 531, metal spacing 248 and 773), so the count is
+not falling as run 25's did. ``scripts/trials/density_map.tcl`` on the
+global-route database puts the densest 20 um bins at the table between its
+SRAMs (x 300 to 400 um, y 340 to 380 um: 0.49 to 0.62, about 4,500 to 4,700
+signal pins a bin) and along the link (0.46 to 0.48); the markers' places
+were not read. The route was still running when the session landed, which
+ends it, so the next session starts the top again at ``5_2_route`` from the
+saved global-route database, after reading where the markers lie.
 
 CI
 --

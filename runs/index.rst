@@ -58,7 +58,7 @@ before the ECO.
 Run 29: the tile's whole sign-off run on the rebuild from synthesis (func
 setup at SS, hold at FF); the top's rebuild at dc8a576 reads −25.9 ps and
 +6.9 ps on its global-route guides, and its detailed route was stopped after
-two iterations (10,314 violations), see the record.
+three iterations (10,836 violations), see the record.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record

@@ -65,9 +65,9 @@ RTL before R14 and pass on it, the tile's rebuilt views are equal to those in
 `views/` and its whole sign-off run passes in both modes. The rebuilt top's
 global-route stage reads, on its guides in func mode, setup −25.9 ps at SS
 (3 endpoints), hold +6.9 ps, `wave_data` +13.9 ps and `wave_ready`
-−5.3 ps (run 29). Its detailed route had 33,422 violations after the first
-iteration and 10,314 after the second (run 25's: 21,226 and 4,420) when the
-session that ran it ended, so the route, the ECO, the final stages, the views
+−5.3 ps (run 29). Its detailed route had 33,422, 10,314 and 10,836
+violations after its first three iterations (run 25's: 21,226, 4,420 and
+3,315) when the session that ran it ended, so the route, the ECO, the final stages, the views
 and the sign-off of the rebuilt top are the next work (`top-rebuild-r14` in
 `signoff/pending`).
 
