@@ -23,7 +23,8 @@ proc eco_clock_is_gated {net} {
 # while all its loads sit in the queue and staging at y 30 to 100 um: four wire repeaters (about 165 ps) carry its
 # output south, and its clock, from a tap of the north band, shares only the root with its captures' (8.3 ps of
 # reconvergence credit). The register's D net, from the pin's sampling register, has no logic and a cycle of slack,
-# so the wire is moved ahead of the register. The repeaters that repair_design put on its output (wire*) are
+# so the wire is moved ahead of the register. The repeaters that repair_design and repair_timing put on its output
+# (wire* and rebuffer*: at dc8a576 a rebuffer beside the register drives four wire repeaters, runs/30) are
 # removed, the register is placed at the centre of the functional loads that they reached (a scan successor's SI
 # stays on the net but does not count), and its clock pin joins the clock
 # net of the nearest ungated register of the same clock, so that it launches with the registers that it feeds.
@@ -50,7 +51,7 @@ proc move_register_to_loads {name} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {(^|/)wire[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[regexp {(^|/)(wire|rebuffer)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
                 lappend repeaters $inst
                 lappend nets [[$inst findITerm Y] getNet]
             } else {
