@@ -121,7 +121,11 @@ level_clock_scripts = $(wildcard flow/$(1)/clock.tcl flow/$(1)/broadcast.tcl flo
 	$(wildcard flow/$(1)/route_layers.tcl)
 level_trim_scripts = $(call level_clock_scripts,$(1))
 # A level's routed database, after its ECO where it has one
-routed_db = $(BUILD)/$(1)/db/$(if $(wildcard flow/$(1)/eco.tcl),5_2_eco,5_2_route).odb
+# ECO=0 takes the detailed route's database to the fill and final stages without the ECO, to read the route alone;
+# the fill stage's stamp records the choice, so a build folder rebuilds from the fill stage when it changes.
+ECO := 1
+eco_level = $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl))
+routed_db = $(BUILD)/$(1)/db/$(if $(call eco_level,$(1)),5_2_eco,5_2_route).odb
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
 	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
@@ -155,7 +159,7 @@ endif
 
 # A level's own fill script, where it has one, takes the shared one's place
 $(BUILD)/$(1)/stamps/5_3_fill: FORCE
-	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(LATE_SCRIPTS))
+	$$(call stamp,$$@,$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl) $(LATE_SCRIPTS),$(if $(wildcard flow/$(1)/eco.tcl),eco=$(ECO)))
 $(BUILD)/$(1)/db/5_3_fill.odb: $(BUILD)/$(1)/stamps/5_3_fill $(call routed_db,$(1))
 	$$(call run_stage,$(1),$(firstword $(wildcard flow/$(1)/fill.tcl) flow/fill.tcl),$(call routed_db,$(1)),$$@,5_3_fill,$(2),$(4))
 
