@@ -59,6 +59,11 @@ Run 29: the tile's whole sign-off run on the rebuild from synthesis (func
 setup at SS, hold at FF); the top's rebuild at dc8a576 reads −25.9 ps and
 +6.9 ps on its global-route guides, and its detailed route was stopped after
 three iterations (10,836 violations), see the record.
+Run 30: run 29's top routed (52 iterations, 6 M6 markers at tiles 12 and 13)
+and taken to the final stage without its ECO (``make gds-top ECO=0``), whole
+sign-off run in both modes (func setup at SS, hold the worst over the three
+corners, FF); DRC is the sign-off drc item (616 of 3,080 windows, passed);
+the ECO that followed was killed for memory during its reroute.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -92,4 +97,6 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 27    top        global route    −58.4       −1,249         +2.4      0 [7]      —    —               ``27-top-link-tree.rst``
 28    top        global route    +1.5        0              −0.7      0          [8]  —               ``28-top-queue-spread.rst``
 29    both       tile sign-off   +196.4      0              +6.7      —          0    —               ``29-table-read-rebuild.rst``
+30    top        sign-off, no    −51.3       −662           −31.1     0          0    10,604 cells    ``30-top-route-read.rst``
+                 ECO
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

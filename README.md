@@ -65,11 +65,16 @@ RTL before R14 and pass on it, the tile's rebuilt views are equal to those in
 `views/` and its whole sign-off run passes in both modes. The rebuilt top's
 global-route stage reads, on its guides in func mode, setup −25.9 ps at SS
 (3 endpoints), hold +6.9 ps, `wave_data` +13.9 ps and `wave_ready`
-−5.3 ps (run 29). Its detailed route had 33,422, 10,314 and 10,836
-violations after its first three iterations (run 25's: 21,226, 4,420 and
-3,315) when the session that ran it ended, so the route, the ECO, the final stages, the views
-and the sign-off of the rebuilt top are the next work (`top-rebuild-r14` in
-`signoff/pending`).
+−5.3 ps (run 29). Its detailed route ended after 52
+iterations with six M6 markers at the east edge of tiles 12 and 13. Taken to
+the final stage without its ECO (`make gds-top ECO=0`), the routed top's
+whole sign-off run reads func setup −51.3 ps at SS (65 endpoints), shift
+setup +3,289.1 ps, hold −31.1 ps at FF in both modes, 348 slew pins at SS, a
+clock slew of 88.6 ps at TT and a VSS drop of 2.09% (an estimate), and passes
+LVS, the DRC windows and the bench; the lane check, the route check and the
+scan shift pass on it (run 30). The ECO that repairs those figures was killed
+for memory during its reroute, so the ECO'd top, its sign-off, flat timing and
+its views are the next work (`top-rebuild-r14` in `signoff/pending`).
 
 ## Closed and open
 
@@ -85,6 +90,7 @@ and the sign-off of the rebuilt top are the next work (`top-rebuild-r14` in
 | top hold | open | met at SS; −16.0 ps at TT, −27.1 ps at FF, 3 endpoints | runs/25 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
 | top slew | open | 72 pins at SS, worst 445.0 ps against 320 (run 23: 182) | runs/25 | long detoured nets that the ECO's repair reads as met on its Steiner estimate |
 | top routing | open | one M6 spacing marker between a table-word column net and a tile's obstruction | runs/25 | left by the ECO's detailed route after 64 iterations; not repaired |
+| `STATUS.TABLE_EMPTY` | open | reads 1 for one `clk` cycle while the table's last word is read into the next-word register | runs/30 | found by reading `rtl/tess_table.sv` and shown by `scripts/trials/table_empty_probe.sv` (Icarus, the table alone): its `empty` term counts SRAM words, wait registers and the next-word register but not the read in flight; the mend is one term, and waits for the next build of the top from synthesis, since the routed top is of dc8a576 |
 | top views in `views/` | open | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 25's database | runs/25 | they are of the RTL before R3 and R14, and `views/tess_top.shift.sdc` holds `scan_en` at the port, which leaves every register behind a clock gate unclocked in shift mode; they are written again from the rebuilt top |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
@@ -221,6 +227,7 @@ database, and rebuilds a stage when the content of its inputs changes:
 | `place-tile`, `place-top` | databases to placement, `report-*` their summary |
 | `route-tile`, `route-top` | clock tree, global and detailed route, the top's ECO (`flow/tess_top/eco.tcl`), filler, final database, netlist, SPEF and SDC |
 | `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
+| `gds-top ECO=0` | the top's detailed route taken to fill, final and GDS without its ECO, to read the route alone; the fill stage's stamp records the choice, so a build folder that switches rebuilds from the fill stage |
 | `views-tile` | the tile's LEF abstract and a Liberty view per corner, each corner in a session of its own |
 | `update-views` | copies those views into `views/`, which the top is built with and sign-off holds equal to them |
 | `views-top` | the top's LEF abstract, a Liberty view per corner, netlist, SPEF and an SDC per mode, under `build/tess_top/views/` |
@@ -252,7 +259,8 @@ earlier sessions; `check-floorplan-bad-keepout` in run 18,
 The floorplan check held each lane under its staging SRAM until run 29, and
 run 25's pass of `check-floorplan-top-final` was on that rule and run 25's
 pin map; the check with the lane slots passes on run 29's placed top (`make
-check-top`) and has not yet run on a final top. On the top's ECO database of run 25:
+check-top`) and on run 30's final top, the detailed route taken to the final stage without the ECO, where
+`check-route-top` and `scan-top` pass too. On the top's ECO database of run 25:
 `check-route-top`, `check-floorplan-top-final`, `scan-top`,
 `xcheck-top-netlist` and `check-views-top` pass, and `flat-timing` fails on
 setup in func mode and on hold at FF in both modes, with the top's own
