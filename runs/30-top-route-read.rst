@@ -74,9 +74,10 @@ data slew over 320 ps    348 pins at SS, 23 at TT,   the same
 - Clock slew: 88.6 ps at TT against 60 at ``u_reset/column_reset_n[6]``,
   43 of 11,498 clock pins: the far registers of clock leaves, which the ECO's
   leaf split serves.
-- Static drop (typical-only SRAM power, an estimate): VSS 2.09% against 2.0%
-  at ``clkbuf_0_clock_register_tap_59_out`` (371.1, 225.7 um), VDD passes
-  (run 25: VSS 1.89%).
+- Static drop (typical-only SRAM power, an estimate, and without the tiles'
+  own power, below): VSS 2.09% against 2.0% at
+  ``clkbuf_0_clock_register_tap_59_out`` (371.1, 225.7 um), VDD passes
+  (run 25, with the tiles' power: VSS 1.89%).
 - Routing: the route's six M6 markers.
 - DRC windows (616 of 3,080), LVS, the grid, macros, the bench (16 of 16),
   coverage, gate-level simulation, crossings, equivalence, structure and the
@@ -88,10 +89,14 @@ data slew over 320 ps    348 pins at SS, 23 at TT,   the same
   run 29's pass); ``record`` fails because the run was not recorded: its
   figures are not the top's final ones. The ``lock`` item had no lock to
   compare in the second checkout.
-- The power item read 134.6 mW against run 25's recorded 325.1 mW. The bench's
-  sustained window moved with run 29's workload (511.7 to 3,782.5 ns, with a
-  burst into the idle block at its start), and the cause of the fall was not
-  traced.
+- The power item read 134.6 mW against run 25's recorded 325.1 mW: it
+  counted the SRAMs (93.7 mW) and the top's own cells (40.9 mW; run 25:
+  30.2), but not the tiles' own power, which sign-off takes from the tile's
+  own run, and the second checkout's build folder held none (the power item
+  printed no "each tess_tile counts with" note, and ``make
+  power-levels-top`` on this run fails for that reason). The tiles' 200.5 mW
+  of run 25 are missing from the figure, and so from the static drop, which
+  can only read higher with them.
 
 The sign-off run's own figures line::
 
@@ -192,8 +197,9 @@ Not done in this run
   flat timing and the own checks on the ECO'd top. The build folder keeps the
   top through ``5_2_route.odb`` (stamps of d420078), so ``make gds-top``
   starts at the ECO.
-- The six M6 markers at the east edge of tiles 12 and 13, the VSS drop and
-  the power item's fall are read, not mended.
+- The six M6 markers at the east edge of tiles 12 and 13 and the VSS drop
+  are read, not mended. The power and drop figures of this run leave out the
+  tiles' own power; the main build's sign-off run will count it.
 - ``views/`` still holds run 25's top views.
 - ``constraints/tess_top.func.sdc``'s comment on ``rst_n`` and the table's
   empty term wait for the next build of the top from synthesis.

@@ -70,7 +70,8 @@ iterations with six M6 markers at the east edge of tiles 12 and 13. Taken to
 the final stage without its ECO (`make gds-top ECO=0`), the routed top's
 whole sign-off run reads func setup −51.3 ps at SS (65 endpoints), shift
 setup +3,289.1 ps, hold −31.1 ps at FF in both modes, 348 slew pins at SS, a
-clock slew of 88.6 ps at TT and a VSS drop of 2.09% (an estimate), and passes
+clock slew of 88.6 ps at TT and a VSS drop of 2.09% (an estimate, without the
+tiles' own power, which its build folder did not hold), and passes
 LVS, the DRC windows and the bench; the lane check, the route check and the
 scan shift pass on it (run 30). The ECO that repairs those figures was killed
 for memory during its reroute, so the ECO'd top, its sign-off, flat timing and
