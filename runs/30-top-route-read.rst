@@ -27,6 +27,12 @@ lie at x 514.6 um, on the east edge of ``u_tile_13`` and ``u_tile_12``'s
 obstructions: shorts and spacing between record nets (``record[396]``,
 ``[401]``, ``[420]``, ``[435]``) or ``broadcast_395_column_6`` and the tile,
 the same kind and place as trial r13's five (run 28) and run 25's one.
+The tile's abstract (``views/tess_tile.lef``, 45.954 um wide) covers M6 with
+one obstruction from x 0 to 45.023 um and has no M6 pin but its supply
+straps, so a 0.931 um strip of M6 stays open along each tile's east edge; in
+tiles 12 and 13 (x 469.584 um) the obstruction ends at 514.607 um, where
+every marker lies. That the top's wires in that strip cause the markers was
+read from these figures, not tried.
 Wire length 2,237,053 um, no signal wire above M7, no antenna violation.
 
 The ECO's register move
