@@ -154,10 +154,19 @@ database's extraction::
 
 The flow mode's setup figure is the free ``scan_en`` into the tiles' scan
 enables, which neither sign-off mode times (runs/18). Hold after the setup
-repair (-75.5 ps, 1,513 endpoints) is worse than on the routed database
-(-28.7 ps); which of the stage's edits (the clock leaf splits, the register's
-new clock, the setup repair's 24 threshold swaps) moved it was not traced.
-The 1,295 hold buffers are over four times run 24's 298.
+repair (-75.5 ps) is worse than on
+the routed database (-28.7 ps) because of one path:
+``scripts/trials/eco_hold_steps.tcl``, which applies the stage's edits in
+turn on the routed database and its SPEF, reads func hold -28.7 ps
+(``scan_in[1]`` into ``u_tile_2``) after the clock leaf splits and -76.1 ps
+after the register move, at ``u_reset/south_reset_n`` into the SI pin of
+``u_reset/pin_reset_n``, its scan successor, which stays 244 um north while
+the register moves south on another clock leaf; the slew and setup repairs
+leave it at -75.5 ps. The leaf splits move func setup from -51.3 to
+-57.7 ps in that reading, where their new nets have no extracted wire. The
+hold repair, in the flow mode with its 10 ps margin, then found 1,513
+endpoints and inserted 1,295 buffers, over four times run 24's 298; how
+many of them the margin alone asks for was not read.
 
 The reroute's first iteration ended with 35,099 violations (the first route:
 33,422). About 90 minutes into the reroute, at 80% of its second
