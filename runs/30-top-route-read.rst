@@ -218,3 +218,8 @@ Not done in this run
 - ``views/`` still holds run 25's top views.
 - ``constraints/tess_top.func.sdc``'s comment on ``rst_n`` and the table's
   empty term wait for the next build of the top from synthesis.
+- ``flow/late.tcl`` says that the platform's later FF file of the RVT SIMPLE
+  cells is left out, but on this machine the 211120 file that it reads is a
+  link to that later file (the STA-1111 warnings in every late stage's log).
+  The script is an input of every late stage of both levels, so the comment
+  waits too.
