@@ -125,7 +125,7 @@ level_trim_scripts = $(call level_clock_scripts,$(1))
 # the fill stage's stamp records the choice, so a build folder rebuilds from the fill stage when it changes.
 ECO := 1
 eco_level = $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl))
-routed_db = $(BUILD)/$(1)/db/$(if $(call eco_level,$(1)),5_2_eco,5_2_route).odb
+routed_db = $(BUILD)/$(1)/db/$(if $(call eco_level,$(1)),5_2_vt,5_2_route).odb
 define late_stages
 $(BUILD)/$(1)/stamps/4_cts: FORCE
 	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
@@ -155,6 +155,12 @@ $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_
 	$$(call run_stage,$(1),flow/$(1)/eco.tcl,$(BUILD)/$(1)/db/5_2_route.odb,$$@,5_2_eco,\
 		$(2) ECO_SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
 	@rm -f $(BUILD)/$(1)/results/5_2_route.spef
+
+# Threshold-voltage swaps on the ECO's routed database, which need no route (flow/tess_top/eco_vt.tcl)
+$(BUILD)/$(1)/stamps/5_2_vt: FORCE
+	$$(call stamp,$$@,flow/$(1)/eco_vt.tcl $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+$(BUILD)/$(1)/db/5_2_vt.odb: $(BUILD)/$(1)/stamps/5_2_vt $(BUILD)/$(1)/db/5_2_eco.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_vt.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,$$@,5_2_vt,$(2),$(4))
 endif
 
 # A level's own fill script, where it has one, takes the shared one's place
