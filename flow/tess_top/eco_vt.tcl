@@ -8,19 +8,14 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
-# Extract the routed database in this session: no router runs after it
-# ECO_VT_SPEF names an extraction of the same database to read instead, for trials.
-if {[info exists ::env(ECO_VT_SPEF)] && $::env(ECO_VT_SPEF) ne ""} {
-    set spef $::env(ECO_VT_SPEF)
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef $reports/eco_vt.spef
-    write_spef $spef
+# Read the extraction of the ECO's database, made in a session of its own (flow/tess_top/eco_extract.tcl)
+# Extracted in this session, the saved database lost the router's patches, and sign-off's LVS found 42 nets open on
+# M1 (run 31), as run 24's ECO had found before its save was moved ahead of the extraction.
+if {![info exists ::env(ECO_VT_SPEF)] || ![file exists $::env(ECO_VT_SPEF)]} {
+    stop "no extraction of the ECO's database in ECO_VT_SPEF"
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-if {$spef eq "$reports/eco_vt.spef"} { file delete $spef }
+read_spef -corner slow $::env(ECO_VT_SPEF)
+read_spef -corner fast $::env(ECO_VT_SPEF)
 
 proc timing_in_mode {mode title} {
     read_constraints 1 $mode
