@@ -59,12 +59,18 @@ timing_in_mode flow "setup swapped"
 
 # Nothing may have been added, removed or moved
 if {[placement_record] ne $placed} { stop "the swaps added, removed or moved an instance" }
+
+# Write the swaps for flow/tess_top/eco_vt_apply.tcl, which makes them on the ECO's database in a session of its own
+# This session's database is not saved: with the incremental route open, the swaps took the wires off every net of
+# a swapped cell, and sign-off's LVS found 42 nets open (run 31). A plain swapMaster keeps them.
+set swaps [open $::env(ECO_VT_SWAPS) w]
 set swapped 0
 foreach {name master} [master_record] {
     if {[dict get $masters $name] ne $master} {
         puts "eco_vt: $name [dict get $masters $name] -> $master"
+        puts $swaps [list $name [dict get $masters $name] $master]
         incr swapped
     }
 }
-puts "eco_vt: $swapped cells swapped"
-if {[info exists ::env(STAGE_OUTPUT)] && $::env(STAGE_OUTPUT) ne ""} { save_stage $::env(STAGE_OUTPUT) }
+close $swaps
+puts "eco_vt: $swapped cells swapped, written to $::env(ECO_VT_SWAPS)"
