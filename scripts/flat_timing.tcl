@@ -134,8 +134,6 @@ puts "reading $sdc, $clocks clocks"
 read_sdc $sdc
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
-rename ::set_case_analysis {}
-rename ::port_set_case_analysis ::set_case_analysis
 foreach {key pin} [array get ::clock_arrival::chosen] {
     puts "port budgets of [lindex [split $key ,] 0] count from [sta::get_full_name $pin]"
 }
