@@ -12,11 +12,11 @@ the AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by two outside the
 block. The protocol at every port and the register map are specified in
 :doc:`interface`, and the design in :doc:`plan`.
 
-The block is not signed off. The tile gives SIGNOFF PASS (runs/10, repeated
-in runs/16, and with the release bars in runs/25). The top is routed to GDS
-with an ECO stage after routing, and its whole sign-off run (runs/25) leaves
-setup, hold at TT and FF, slew and one router marker open, while LVS, DRC,
-the clocks and the static drop pass. Each figure below
+The block is not signed off. The tile gives SIGNOFF PASS (runs/10, and on
+each rebuild since, last in runs/29). The top is routed to GDS with an ECO
+stage and a flavour-swap stage after routing (runs/31). Its open items at
+the boundary are hold at FF into two tiles, slew, and one router via inside a
+tile's obstruction that shorts a record net to the tile's VDD (below). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 
@@ -27,9 +27,8 @@ The signal pins stand on the die edge, on M5 at the north and south edges
 and on M4 at the west and east edges. Each is 0.024 um wide and reaches
 0.192 um into the die. North and south pins are listed from west to east,
 west and east pins from south to north. Positions are pin centres along the
-edge, from ``flow/tess_top/floorplan.tcl``. The routed tops of runs/19 and
-runs/25, and the views in ``views/``, have the same pins except ``wave_data``,
-whose lanes lie below their staging SRAMs there.
+edge, from ``flow/tess_top/floorplan.tcl``. The routed top of runs/31 and
+the views in ``views/`` have these pins.
 
 .. list-table::
    :header-rows: 1
@@ -373,16 +372,16 @@ the run record.
      - ``build/tess_top/results/6_final.gds``
      - ``make gds-top``, with the tiles merged.
 
-The views in ``views/`` were written from run 25's database and its SPEF
-(runs/25, which gives the sizes and sums of the GDS, SPEF and netlist), and
-sign-off's rebuilt item holds them equal to the ones that ``make views-top``
-writes.
+The views in ``views/`` were written from run 31's final database and its
+SPEF (runs/31, which gives the sizes and sums of the GDS, SPEF and netlist),
+and sign-off's rebuilt item holds them equal to the ones that ``make
+views-top`` writes.
 
 ``make check-views-top`` places the abstract in an empty die over the
 platform's technology LEF. It fails when a port of the netlist has no pin, a
 pin has no port or the wrong direction, a signal pin lies off M2 to M7,
 ``VDD`` or ``VSS`` has no shape on M9, or a layer from M1 to M7 is not
-blocked over the whole block. On run 25's views it passed with 2,249 signal
+blocked over the whole block. On run 31's views it passed with 2,249 signal
 pins and 32 shapes each for ``VDD`` and ``VSS``, and ``make
 check-views-top-bad`` failed it on each of seven bad copies of the placed
 database's views, in an earlier run.
@@ -404,19 +403,20 @@ ones that matter at the block's boundary are first.
      - what is open
      - run
    * - ``tess_top:slack``
-     - Routed top after the ECO: func setup −262.5 ps at SS
-       (``wave_ready`` to the head-pointer copies), −58.6 ps at FF; hold
-       meets at SS and misses by 16.0 ps at TT and 27.1 ps at FF
-       (``wave_ready`` into the queue's valid bits).
-     - runs/25
+     - Routed top after the ECO and the swap stage: func setup +5.1 ps at SS
+       on the stage's extraction; hold −14.6 ps at FF on nine endpoints,
+       dispatch lane and broadcast registers into ``u_tile_9`` and
+       ``u_tile_11``.
+     - runs/31
+   * - ``tess_top:lvs``, ``tess_top:routing``
+     - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6
+       obstructions, left by the ECO's reroute, shorts that net to the tile's
+       ``VDD``.
+     - runs/31
    * - ``tess_top:electrical``
-     - 72 pins miss the 320 ps slew limit at SS after the ECO (182
-       before), none the capacitance limit.
-     - runs/25
-   * - ``tess_top:routing``
-     - One M6 spacing marker between a table-word column net and
-       ``u_tile_12``'s obstruction, left by the ECO's route.
-     - runs/25
+     - 69 pins miss the 320 ps slew limit at SS after the ECO (348 before),
+       none the capacitance limit.
+     - runs/31
    * - ``top-clock-trunk``
      - The register clock's insertion is about 0.82 ns at SS, set by the
        output queue along the south edge. The tree stage's own repair still
@@ -429,11 +429,12 @@ ones that matter at the block's boundary are first.
        on the repair's own estimate.
      - runs/22, runs/25
    * - ``flat-timing``
-     - Flat timing with the tiles fails with the top's own figures. Paths
-       into the tiles read about 73 ps worse flat than through the tile's
-       Liberty view, whose setup values are taken without an input slew.
-       No path through a tile is worse than R3's.
-     - runs/25
+     - Flat timing has not run on the rebuilt top: the script stopped in
+       every session until 6bad782. On run 25's top it failed with the top's
+       own figures, and paths into the tiles read about 73 ps worse flat than
+       through the tile's Liberty view, whose setup values are taken without
+       an input slew.
+     - runs/25, runs/31
    * - ``top-broadcast-clone``
      - The table word is buffered once a column, not cloned. A detoured
        column net took 914.8 ps in runs/18. In runs/23 the worst paths of
@@ -445,7 +446,8 @@ ones that matter at the block's boundary are first.
        325 ps against about 193 ps: the copies span the whole link, 345 um
        from the pin, and the derates take about 85 ps. The queue now
        registers ``wave_ready`` beside its pin, and the pin map above is the
-       narrower link of that design, placed in run 26 but not yet routed.
-       The link's width may still change with its routing. The views in
-       ``views/`` are still those of run 25, with the earlier pin map.
-     - runs/12, runs/23, runs/26
+       narrower link of that design, routed in runs/30 and runs/31, where
+       ``link_ready``'s input reads +0.9 ps and its output +52.2 ps at SS on
+       the routed extraction before the ECO. The views in ``views/`` have this
+       pin map.
+     - runs/12, runs/23, runs/26, runs/31

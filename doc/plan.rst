@@ -632,6 +632,17 @@ The same stage reads two things that the route decides
   is placed at its loads and clocked from the nearest ungated leaf there, and
   the wire moves to its D net, which has a cycle of slack.
 
+Ahead of its full reroute the ECO blocks M6 over the 0.931 um strip along
+each tile's east edge that the tile abstract's M6 obstruction leaves open,
+since that strip leads nowhere and every earlier router marker lay in it
+(runs/30, runs/31). After the reroute a stage of its own
+(``flow/tess_top/eco_vt.tcl``) repairs setup in func mode by swapping cells
+between the kit's SLVT, LVT and RVT flavours only. A swap keeps the cell's
+footprint and pins, so nothing is routed again: in run 31 it took the
+rerouted top's func setup at SS from −74.8 to +5.1 ps with 19 swaps, where
+the hold buffers that the reset register's scan successor needs also stood
+ahead of its functional load.
+
 The SDC is read again once the tree exists, so that every port budget counts
 from the registers' mean arrival. Setup and hold are then repaired at the slow
 and fast corners together, with 10 ps of hold margin, after the tree and again

@@ -64,6 +64,10 @@ and taken to the final stage without its ECO (``make gds-top ECO=0``), whole
 sign-off run in both modes (func setup at SS, hold the worst over the three
 corners, FF); DRC is the sign-off drc item (616 of 3,080 windows, passed);
 the ECO that followed was killed for memory during its reroute.
+Run 31: run 30's route through the ECO's full reroute (58 iterations, 3
+markers) and the flavour-swap stage; WNS, TNS and hold are the swap stage's
+own extraction in func mode (hold at FF); DRC is the reroute's marker count;
+see the record for the sign-off runs.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -99,4 +103,6 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 29    both       tile sign-off   +196.4      0              +6.7      —          0    —               ``29-table-read-rebuild.rst``
 30    top        sign-off, no    −51.3       −662           −31.1     0          0    10,604 cells    ``30-top-route-read.rst``
                  ECO
+31    top        ECO, swaps,     +5.1        0              −14.5     0          3    —               ``31-top-eco-vt.rst``
+                 final
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

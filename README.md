@@ -9,73 +9,35 @@ valid/ready link. The top holds the patch setup, a 64-patch table in two SRAMs,
 the dispatcher, 16 staging SRAMs, a three-entry output queue and an AXI4-Lite
 slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
-![routed top, run 25](runs/25-top-eco-rerun.png)
+![routed top, run 31](runs/31-top-eco-vt.png)
 
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
-938 ps (run 10, repeated after each rebuild in runs 15 and 16, and with the
-release bars in run 25, and again after its rebuilds in runs 26 and 29, the
-last with the shift mode's constant at the scan flops). The top's signed-off
-figures below are run 25's, of the RTL before R3 and R14. The top is routed to GDS, and an ECO stage after
-detailed routing repairs slew and hold and splits long clock leaves (run 25).
-Its whole sign-off run prints SIGNOFF OPEN and passes LVS, the sampled DRC
-windows, the grid, the static drop, the clocks and the function checks (since the RTL change of run 26 the mutant item misses its bar, below). Setup misses by 262.5 ps
-at SS on the `wave_ready` paths of review row R3, hold misses at TT and FF on
-the same port, 72 pins miss the slew limit at SS, and one router marker
-remains. R3 needs a change of the link and a rebuild of the top, so the top
-cannot close on run 25's design. The RTL is frozen at commit d4b16c9, with
-the later changes that `doc/design_review.rst` gives their reasons for (R9,
-R13, R3 in commits 7c9b215, 4f2f524 and defca0e, and R14 in commits 3f5c9ba
-and dc8a576).
+938 ps: first in run 10, and on each rebuild since, last in run 29 on the RTL
+of commit dc8a576 with the shift mode's constant at the scan flops' SE pins.
 
-Run 25 and the views in `views/` come from the RTL before commit 7c9b215.
-Since then the output queue registers `wave_ready` beside its pin and applies
-the transfer one cycle on, with the port unchanged cycle for cycle
-(`make queue-equiv`), and the flow clocks that register early on a designed
-tree over a wave link narrowed to 320 um. The placement stage merges each
-bit's select into one `AOI22`, the tree stage gives each tap of a clock
-gate's registers a copy of the gate, and a soft blockage keeps the placer out
-of the channel between the tile rows (run 27). Built to the tree stage, with
-propagated clocks and the derates, the link's output paths meet (+36.1 ps
-from `link_ready`, +12.7 ps from the head copies), its input misses by
-13.2 ps, hold meets, and the worst setup endpoint is the table's address at
-−218.7 ps (run 27, trial r12). Trial r12's detailed route did not converge
-(13,404 violations after six iterations), because placement had packed the
-output queue at 80% into the bottom 10 um of the link (run 28). The
-placement stage now spreads each `wave_data` bit's cone over the band below
-the staging SRAMs. On that placement (run 28, trial r13) the global-route
-stage reads, on its guides in func mode, setup +1.5 ps at SS, hold −0.7 ps,
-`wave_data` +26.8 ps, `wave_ready` +26.6 ps, register taps within 18 ps of
-their mean and 11 estimated slew misses. Its detailed route converged to 5
-M6 markers at a tile's edge in 1 h 23 min, and the routed database's
-extraction reads func setup −19.3 ps at SS (TNS −40.2 ps), hold −2.3 ps and
-245 slew misses, before the ECO stage, which now also moves the south reset
-register beside its loads and delays `link_ready`'s clock where its input
-misses (run 28). The ECO, the final stages and the sign-off run of this
-design had not finished when run 28 was recorded, so the signed-off figures
-below are still run 25's.
+The top was rebuilt from synthesis on the same RTL (run 29), routed (run 30)
+and repaired after routing (run 31): the ECO stage splits long clock leaves,
+moves the south reset register beside its loads, repairs slew, setup and hold
+and routes the whole design again, and a second stage swaps cells between the
+kit's flavours to repair setup without routing. The whole sign-off run of
+run 31 ran on a database whose swap stage had taken the wires off the
+swapped cells' 42 nets: it passes the function checks, the bench (16 of
+16), coverage, equivalence, gate-level simulation, crossings, placement, the
+grid, power and the sampled DRC windows, and meets setup at every corner in
+both modes; hold misses by 14.6 ps at FF into two tiles (nine endpoints), 68
+pins miss the slew limit at SS, the mutant draw stays at 25 of 30, and LVS
+finds the 42 opens and one short, VDD to `record[401]`, at the router's via
+stack inside `u_tile_13`. The stage now swaps in a session of its own, and
+sign-off's LVS on the mended database finds only the short (run 31). A whole
+sign-off run of the mended database, the short's repair, hold and slew are
+the next work (`signoff/pending`).
 
-Run 29 mends three faults and rebuilds both levels from synthesis. The
-table's read of the next-word register now has the SRAM port ahead of the
-writes, with three write wait registers, so patches offered on every cycle
-no longer starve it (R14). Both shift SDCs hold `scan_en` at the scan flops'
-SE pins instead of the port, because the kit's clock gate passes no clock
-edge while its SE is held at 1, and the floorplan check holds each wave lane
-to its 20 um slot about the centre. The top bench's new checks fail on the
-RTL before R14 and pass on it, the tile's rebuilt views are equal to those in
-`views/` and its whole sign-off run passes in both modes. The rebuilt top's
-global-route stage reads, on its guides in func mode, setup −25.9 ps at SS
-(3 endpoints), hold +6.9 ps, `wave_data` +13.9 ps and `wave_ready`
-−5.3 ps (run 29). Its detailed route ended after 52
-iterations with six M6 markers at the east edge of tiles 12 and 13. Taken to
-the final stage without its ECO (`make gds-top ECO=0`), the routed top's
-whole sign-off run reads func setup −51.3 ps at SS (65 endpoints), shift
-setup +3,289.1 ps, hold −31.1 ps at FF in both modes, 348 slew pins at SS, a
-clock slew of 88.6 ps at TT and a VSS drop of 2.09% (an estimate, without the
-tiles' own power, which its build folder did not hold), and passes
-LVS, the DRC windows and the bench; the lane check, the route check and the
-scan shift pass on it (run 30). The ECO that repairs those figures was killed
-for memory during its reroute, so the ECO'd top, its sign-off, flat timing and
-its views are the next work (`top-rebuild-r14` in `signoff/pending`).
+The RTL is frozen at commit d4b16c9, with the later changes that
+`doc/design_review.rst` gives their reasons for (R9, R13, R3 in commits
+7c9b215, 4f2f524 and defca0e, and R14 in commits 3f5c9ba and dc8a576). Since
+R3 the output queue registers `wave_ready` beside its pin, with the port
+unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
+320 um about the die centre.
 
 ## Closed and open
 
@@ -84,15 +46,16 @@ its views are the next work (`top-rebuild-r14` in `signoff/pending`).
 | tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
 | top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` and on R14's table | runs/25, 26, 29 | |
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
-| top layout: LVS, DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
+| top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13` (`signoff run --only lvs` on the final database: 6 of 7 items pass) | runs/31 | the short is the routing marker below; the whole sign-off run's database, from before 48de648, had 42 nets open as well, which the swap stage had unwired |
+| top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25, 30 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
 | top static drop | closed (estimate) | VDD 1.30%, VSS 1.89% against 2.0% | runs/25 | as above; 2 mW a SRAM, typical-only view |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
-| top setup | open | −262.5 ps at SS, 670 endpoints (run 24: −246.0 ps, 669); on the new link after the global-route stage (guides, not routed): +1.5 ps, `wave_data` +26.8 ps, `wave_ready` +26.6 ps (trial r13; r12: −58.4 ps, 53 endpoints) | runs/25, 26, 27, 28 | R3: `wave_ready` reaches 292 head-pointer copies spread over the 692 um link; the registered `wave_ready` of run 26 moves the wire to its output side, not yet routed (`doc/design_review.rst`) |
-| top hold | open | met at SS; −16.0 ps at TT, −27.1 ps at FF, 3 endpoints | runs/25 | `wave_ready` into the queue's valid bits, whose setup misses too (R3) |
-| top slew | open | 72 pins at SS, worst 445.0 ps against 320 (run 23: 182) | runs/25 | long detoured nets that the ECO's repair reads as met on its Steiner estimate |
-| top routing | open | one M6 spacing marker between a table-word column net and a tile's obstruction | runs/25 | left by the ECO's detailed route after 64 iterations; not repaired |
+| top setup | open | func +5.1 ps at SS on the swap stage's extraction, +5.5 ps on the final stage's (run 30 before the ECO: −51.3 ps); sign-off's figure in runs/31 | runs/30, 31 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
+| top hold | open | −14.6 ps at FF on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps) |
+| top slew | open | 69 pins at SS on the ECO's extraction, worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate |
+| top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
 | `STATUS.TABLE_EMPTY` | open | reads 1 for one `clk` cycle while the table's last word is read into the next-word register | runs/30 | found by reading `rtl/tess_table.sv` and shown by `scripts/trials/table_empty_probe.sv` (Icarus, the table alone): its `empty` term counts SRAM words, wait registers and the next-word register but not the read in flight; the mend is one term, and waits for the next build of the top from synthesis, since the routed top is of dc8a576 |
-| top views in `views/` | open | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 25's database | runs/25 | they are of the RTL before R3 and R14, and `views/tess_top.shift.sdc` holds `scan_en` at the port, which leaves every register behind a clock gate unclocked in shift mode; they are written again from the rebuilt top |
+| top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 31's final database | runs/31 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
 records in `runs/` give the history of each figure.
@@ -100,7 +63,7 @@ records in `runs/` give the history of each figure.
 ## Targets and results
 
 Figures of run 23 were taken at commit 31d72f6, those of run 24 at commit
-cb64460 and those of run 25 at commit 410b98d.
+cb64460 and those of run 25 at commit 410b98d, those of run 30 at d420078 and those of run 31 at 48de648.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -119,18 +82,18 @@ cb64460 and those of run 25 at commit 410b98d.
 | tile static IR drop | 1% | 0.33% (2.3 mV) | runs/10 |
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
-| top setup WNS, extracted | 0 ps | −262.5 ps (SS), −130.4 ps (TT), −58.6 ps (FF), func mode; shift mode meets | runs/25 |
-| top hold WNS, extracted | 0 ps | met (SS), −16.0 ps (TT), −27.1 ps (FF), both modes | runs/25 |
+| top setup WNS, extracted | 0 ps | func +5.1 ps at SS on the swap stage's extraction, +5.5 ps on the final stage's (run 30 without the ECO, sign-off: −51.3 ps SS, +220.5 ps TT, +251.7 ps FF; shift +3,289.1 ps) | runs/30, 31 |
+| top hold WNS, extracted | 0 ps | −14.6 ps at FF on the final stage's extraction, nine endpoints (run 30 without the ECO, sign-off: −9.9, −12.9 and −31.1 ps at SS, TT and FF, both modes) | runs/30, 31 |
 | top port-register skew | at most 46.9 ps | 40.9 ps (run 23: 42.2 ps) | runs/25 |
 | top clock slew | at most 60 ps at TT | 29.0 ps (run 24: 97.5 ps on 8 of 8,907 clock pins) | runs/25 |
 | top register groups | within 30 ps of their mean | taps' means within 25.5 ps (global-route guides) | runs/22 |
-| top slew and capacitance | Liberty and SDC limits | 72 slew pins at SS, 25 at TT, 22 at FF (run 23: 182, 60, 56); no capacitance miss | runs/25 |
+| top slew and capacitance | Liberty and SDC limits | 69 slew pins at SS on the ECO's extraction (run 30 without the ECO, sign-off: 348 at SS, 23 at TT, 19 at FF); no capacitance miss | runs/30, 31 |
 | top static IR drop | 2.0% a rail | VDD 1.30%, VSS 1.89% (estimates) | runs/25 |
 | top power, sustained workload, TT | reported | 325.1 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 30.2 of which clock tree 6.7 | runs/25, `make power-levels-top` |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,957 synthesized | runs/25 |
 | top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), die 303,846 um2, channels of 11.340 to 11.934 um | runs/25, `make check-floorplan-top-final` |
-| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 459 clones chained, SLVT 2.0% | runs/25, `make check-route-top` |
-| top scan chains | every flop, shifted end to end | 8 chains through every tile segment, SCAN PASS | runs/25, `make scan-top` |
+| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 1,505 clones chained, SLVT 0.6% (388 of 64,753 cells) | runs/31, `make check-route-top` |
+| top scan chains | every flop, shifted end to end | 8 chains through every tile segment, 11,498 top flops, SCAN PASS | runs/31, `make scan-top` |
 | top routing | no violation | after the ECO: 1 router marker (M6 spacing) after 64 iterations, 1,925,543 um, none above M7; the sampled DRC windows pass (runs/25); before it: clean (runs/23) | runs/23, runs/25 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
@@ -257,17 +220,16 @@ Run so far: all of them on the tile (pass, repeated on the rebuilt tile in
 runs 15 and 16) and every bad-input target (each fails as it should, in
 earlier sessions; `check-floorplan-bad-keepout` in run 18,
 `check-floorplan-bad-wire` in run 25, `check-floorplan-bad-lanes` in run 29).
-The floorplan check held each lane under its staging SRAM until run 29, and
-run 25's pass of `check-floorplan-top-final` was on that rule and run 25's
-pin map; the check with the lane slots passes on run 29's placed top (`make
-check-top`) and on run 30's final top, the detailed route taken to the final stage without the ECO, where
-`check-route-top` and `scan-top` pass too. On the top's ECO database of run 25:
-`check-route-top`, `check-floorplan-top-final`, `scan-top`,
-`xcheck-top-netlist` and `check-views-top` pass, and `flat-timing` fails on
-setup in func mode and on hold at FF in both modes, with the top's own
-figures (runs/25 and `signoff/pending`). `check-floorplan-top-final` fails on
-run 24's database, whose ECO left signal wire on M8. `make views-top
-update-views-top` wrote the top's views in `views/` from run 25's database.
+The floorplan check holds each lane to its 20 um slot about the centre since
+run 29. On run 31's final top, after the ECO and the swap stage:
+`check-floorplan-top-final`, `check-route-top`, `check-views-top` and
+`scan-top` pass. `xcheck-top-netlist` was not run on it. `flat-timing` has
+not run on the rebuilt top: until 6bad782 every session stopped on two lines
+left from an earlier rewrite of the shift constant; on run 25's top it failed
+on setup in func mode and on hold at FF, with the top's own figures (runs/25
+and `signoff/pending`). `check-floorplan-top-final` fails on run 24's
+database, whose ECO left signal wire on M8. `make views-top update-views-top`
+wrote the top's views in `views/` from run 31's final database.
 `mutant-reach` passes and `mutant-reach-bad` fails on each of its five
 inputs, as it should (below). `queue-equiv` passes, and `queue-equiv-bad` and
 `queue-equiv-no-rule` fail on each of their inputs, as they should (below).
