@@ -16,7 +16,8 @@ The block is not signed off. The tile gives SIGNOFF PASS (runs/10, and on
 each rebuild since, last in runs/29). The top is routed to GDS with an ECO
 stage and a flavour-swap stage after routing (runs/31). Its open items at
 the boundary are hold at FF into two tiles, slew, and one router via inside a
-tile's obstruction that shorts a record net to the tile's VDD (below). Each figure below
+tile's obstruction that shorts a record net to the tile's VDD, and the
+static VSS drop (below). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 
@@ -412,6 +413,11 @@ ones that matter at the block's boundary are first.
      - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6
        obstructions, left by the ECO's reroute, shorts that net to the tile's
        ``VDD``.
+     - runs/31
+   * - ``tess_top:ir``
+     - Static VSS drop 2.14% against 2.0% at the register tree's root buffer
+       between the tile rows, an estimate (the SRAMs' typical-only view);
+       VDD passes.
      - runs/31
    * - ``tess_top:electrical``
      - 69 pins miss the 320 ps slew limit at SS after the ECO (348 before),

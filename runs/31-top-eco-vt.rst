@@ -200,4 +200,15 @@ The worst flat setup paths run from ``u_dispatch/broadcast[219]`` into
 tile's Liberty view meets: paths into the tiles read worse flat than through
 the view, as in runs 24 and 25. The worst flat hold path at FF is
 ``lane_triangle[73]`` into ``u_tile_10/s01_triangle[8]`` (-10.7 ps).
-The shift sessions had not ended when this record was written.
+In shift mode::
+
+   make flat-timing-shift-SS
+   RESULT flat shift SS  setup WNS 2685.8 ps TNS 0.0 ps  hold WNS 20.9 ps TNS 0.0 ps
+   CHECK PASS: flat timing shift SS
+
+   make flat-timing-shift-FF
+   RESULT flat shift FF  setup WNS 3073.1 ps TNS 0.0 ps  hold WNS -10.7 ps TNS -194.5 ps
+   CHECK FAIL: flat timing shift FF, 1 problems
+
+Shift-mode hold at FF misses on the same functional paths into the tiles as
+func mode does.

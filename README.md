@@ -24,8 +24,9 @@ run 31 ran on a database whose swap stage had taken the wires off the
 swapped cells' 42 nets: it passes the function checks, the bench (16 of
 16), coverage, equivalence, gate-level simulation, crossings, placement, the
 grid, power and the sampled DRC windows, and meets setup at every corner in
-both modes; hold misses by 14.6 ps at FF into two tiles (nine endpoints), 68
-pins miss the slew limit at SS, the mutant draw stays at 25 of 30, and LVS
+both modes (with the 42 nets read without wire); hold misses by 14.6 ps at FF into two tiles (nine endpoints), 68
+pins miss the slew limit at SS, the static VSS drop reads 2.14% against 2.0%
+(an estimate), the mutant draw stays at 25 of 30, and LVS
 finds the 42 opens and one short, VDD to `record[401]`, at the router's via
 stack inside `u_tile_13`. The stage now swaps in a session of its own, and
 sign-off's LVS on the mended database finds only the short (run 31). A whole
@@ -48,7 +49,7 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
 | top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13` (`signoff run --only lvs` on the final database: 6 of 7 items pass) | runs/31 | the short is the routing marker below; the whole sign-off run's database, from before 48de648, had 42 nets open as well, which the swap stage had unwired |
 | top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25, 30 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
-| top static drop | closed (estimate) | VDD 1.30%, VSS 1.89% against 2.0% | runs/25 | as above; 2 mW a SRAM, typical-only view |
+| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD passes (run 25: VDD 1.30%, VSS 1.89%) | runs/31 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; not traced |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
 | top setup | open | func +5.1 ps at SS on the swap stage's extraction, +5.5 ps on the final stage's (run 30 before the ECO: −51.3 ps); sign-off's figure in runs/31 | runs/30, 31 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
 | top hold | open | −14.6 ps at FF on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps) |
