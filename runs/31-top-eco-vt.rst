@@ -166,7 +166,12 @@ Its items, in the order they ended::
    OPEN  slack        34 of 36 items passed; fail hold/func/FF and hold/shift/FF:
                       -14.58 ps, u_dispatch/lane_valid[11]$_SDFF_PN0_/QN to u_tile_11/in_valid,
                       9 endpoints, 60.9 ps in all
-   (the items after these had not ended when this record was written)
+   PASS  exceptions, clocks (16 of 16), constrained, sdc
+   FAIL  ir           drop/VSS: 2.1371 % (at most 2), 15 mV at clkbuf_0_clock_register_tap_59_out (371.142, 225.72)
+
+The run was stopped after 1 h 27 min, before its routing, levels, goals and
+record items had ended, so it printed no summary line and recorded nothing
+in ``runs/signoff.csv``.
 
 Setup meets at every corner in both modes on this database. Its 42 unwired
 nets carry no parasitics, so the paths through them read without their wire;

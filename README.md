@@ -20,7 +20,7 @@ and repaired after routing (run 31): the ECO stage splits long clock leaves,
 moves the south reset register beside its loads, repairs slew, setup and hold
 and routes the whole design again, and a second stage swaps cells between the
 kit's flavours to repair setup without routing. The whole sign-off run of
-run 31 ran on a database whose swap stage had taken the wires off the
+run 31, stopped after 1 h 27 min before its routing and record items, ran on a database whose swap stage had taken the wires off the
 swapped cells' 42 nets: it passes the function checks, the bench (16 of
 16), coverage, equivalence, gate-level simulation, crossings, placement, the
 grid, power and the sampled DRC windows, and meets setup at every corner in
