@@ -180,7 +180,8 @@ module tess_table
   assign next_valid = held_valid | (word_valid & fifo_clear);
   assign next_word = held_valid ? held_word : word;
 
-  assign holds_word = (claims != '0) | held_valid;
-  assign empty = (count == '0) & ~held_valid & wait_empty;
+  // a word being read from the SRAM is neither counted nor held yet
+  assign holds_word = (claims != '0) | read_pending | held_valid;
+  assign empty = sram_clear & ~held_valid & wait_empty;
 
 endmodule
