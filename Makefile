@@ -30,7 +30,7 @@ TILE_VIEWS := views/tess_tile.lef views/tess_tile_slow.lib views/tess_tile_typic
 STAGE_SCRIPTS := flow/setup.tcl flow/pins.tcl flow/chains.tcl
 
 .PHONY: update-views route-tile gds-tile route-top gds-top views-tile signoff signoff-tile signoff-top own-checks
-.PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top floorplan-top place-top report-top \
+.PHONY: all synth-tile floorplan-tile place-tile report-tile views-tile synth-top synth-top-rtl floorplan-top place-top report-top \
 	image-tile image-top check-tile check-top ci-place-tile ci-model ci-function ci-mutants ci-queue ci-early ci clean-tile clean-top FORCE
 
 all: report-tile report-top
@@ -39,10 +39,11 @@ all: report-tile report-top
 # A checkout is laid anew every session while build/ survives, so dates of source files say nothing.
 # Each make writes its own temporary file (named by the make's process id), so that two makes of one level side by
 # side can't touch an unchanged stamp and restart the stages after it.
-# $(1) stamp, $(2) input files, $(3) settings that also count
+# $(1) stamp, $(2) input files, $(3) settings that also count, $(4) a folder whose copies of input files count instead
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo '$(3)'; for file in $(2); do echo "$$file"; cat "$$file"; done; } | sha256sum > $(1).new.$$PPID
+	@{ echo '$(3)'; for file in $(2); do echo "$$file"; if [ -n "$(4)" ] && [ -e "$(4)/$$file" ]; then cat "$(4)/$$file"; \
+		else cat "$$file"; fi; done; } | sha256sum > $(1).new.$$PPID
 	@if cmp -s $(1).new.$$PPID $(1); then rm -f $(1).new.$$PPID; else mv $(1).new.$$PPID $(1); echo "stamp $(notdir $(1)): inputs changed"; fi
 endef
 
@@ -146,7 +147,8 @@ $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/
 # extraction, which runs in a session of its own
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
 $(BUILD)/$(1)/stamps/5_2_eco: FORCE
-	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_place.tcl) \
+	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_place.tcl \
+		flow/$(1)/eco_patch.tcl) \
 		$(call level_clock_scripts,$(1)) flow/clone.tcl $(LATE_SCRIPTS) \
 		constraints/$(1).func.sdc constraints/tess_common.sdc)
 $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_route.odb
@@ -208,12 +210,25 @@ update-views: $(TILE_BUILT_VIEWS)
 	cp $(TILE_BUILT_VIEWS) views/
 
 # Top synthesis, with the tile and the SRAM as macros
+# The layout is synthesised from the RTL without the table status mend (flow/tess_top/table_status.patch), which the
+# ECO stage adds as gates (flow/tess_top/eco_patch.tcl), so that the mend needed no new placement. Sign-off proves the
+# final netlist against a synthesis of the RTL as committed (TOP_RTL below).
 TOP_RESULTS := $(TOP)/results/asap7/tess_top/base
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) SOURCES='$(abspath $(TOP_SOURCES))' \
+TOP_LAYOUT_RTL := $(TOP)/layout_rtl
+TOP_LAYOUT_PATCHES := flow/tess_top/table_status.patch
+TOP_SYNTH_INPUTS := $(TILE_VIEWS) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) \
+	SOURCES='$(abspath $(addprefix $(TOP_LAYOUT_RTL)/,$(TOP_SOURCES)))' \
 	TILE_VIEWS='$(abspath views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
 
+# Take the mends out of a copy of the RTL, replacing the copy only when its content changes
 $(TOP)/stamps/1_synth: FORCE
-	$(call stamp,$@,$(TOP_SOURCES) $(TILE_VIEWS) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc,$(DONT_USE))
+	@rm -rf $(TOP_LAYOUT_RTL).$$PPID && mkdir -p $(TOP_LAYOUT_RTL).$$PPID && cp --parents $(TOP_SOURCES) $(TOP_LAYOUT_RTL).$$PPID/
+	@for patch in $(TOP_LAYOUT_PATCHES); do patch -s -R -p1 -d $(TOP_LAYOUT_RTL).$$PPID < $$patch \
+		|| { echo "tess_top: $$patch does not come out of the RTL"; exit 1; }; done
+	@if diff -rq $(TOP_LAYOUT_RTL).$$PPID $(TOP_LAYOUT_RTL) >/dev/null 2>&1; then rm -rf $(TOP_LAYOUT_RTL).$$PPID; \
+		else rm -rf $(TOP_LAYOUT_RTL) && mv $(TOP_LAYOUT_RTL).$$PPID $(TOP_LAYOUT_RTL); fi
+	$(call stamp,$@,$(TOP_SOURCES) $(TOP_SYNTH_INPUTS),$(DONT_USE),$(TOP_LAYOUT_RTL))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth
 	rm -rf $(TOP_RESULTS) $(TOP)/logs/asap7 $(TOP)/reports/asap7 $(TOP)/objects
@@ -224,6 +239,23 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth
 	@tclsh flow/synth_units.tcl $(TOP)/reports/asap7/tess_top/base/synth_stat.txt $(TOP)/reports/1_synth_units.txt
 
 synth-top: $(TOP_RESULTS)/1_synth.odb
+
+# Synthesis of the committed RTL, which sign-off's equivalence check reads
+TOP_RTL := $(BUILD)/tess_top_rtl
+TOP_RTL_RESULTS := $(TOP_RTL)/results/asap7/tess_top/base
+
+$(TOP_RTL)/stamps/1_synth: FORCE
+	$(call stamp,$@,$(TOP_SOURCES) $(TOP_SYNTH_INPUTS),$(DONT_USE))
+
+$(TOP_RTL_RESULTS)/1_2_yosys.v: $(TOP_RTL)/stamps/1_synth
+	rm -rf $(TOP_RTL)/results $(TOP_RTL)/logs $(TOP_RTL)/reports $(TOP_RTL)/objects
+	@mkdir -p $(TOP_RTL)/logs
+	@echo "tess_top: synthesis of the committed RTL"
+	@$(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP_RTL) SOURCES='$(abspath $(TOP_SOURCES))' \
+		TILE_VIEWS='$(abspath views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)' synth \
+		> $(TOP_RTL)/logs/1_synth.log 2>&1 || { tail -20 $(TOP_RTL)/logs/1_synth.log; exit 1; }
+
+synth-top-rtl: $(TOP_RTL_RESULTS)/1_2_yosys.v
 
 # Top stages
 TOP_LIBERTY = BLOCK_LIBERTY_SS=views/tess_tile_slow.lib BLOCK_LIBERTY_FF=views/tess_tile_fast.lib
@@ -334,7 +366,7 @@ SIGNOFF_RUN_JOBS := 8
 signoff-tile: $(TILE)/results/6_final.gds $(TILE_BUILT_VIEWS)
 	signoff run signoff/tess_tile.toml -j $(SIGNOFF_RUN_JOBS)
 
-signoff-top: $(TOP)/results/6_final.gds
+signoff-top: $(TOP)/results/6_final.gds $(TOP_RTL_RESULTS)/1_2_yosys.v
 	signoff run signoff/tess_top.toml -j $(SIGNOFF_RUN_JOBS)
 
 signoff: signoff-tile signoff-top own-checks

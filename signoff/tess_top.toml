@@ -8,8 +8,10 @@ patience = 4
 [vars]
 power_corner = "TT"
 
+# The layout starts from the RTL without the table status mend, which its ECO adds as gates, so the final netlist is
+# proved against a synthesis of the committed RTL (make synth-top-rtl).
 [files]
-synth = "build/tess_top/results/asap7/tess_top/base/1_2_yosys.v"
+synth = "build/tess_top_rtl/results/asap7/tess_top/base/1_2_yosys.v"
 odb = "build/tess_top/db/6_final.odb"
 gds = "build/tess_top/results/6_final.gds"
 
