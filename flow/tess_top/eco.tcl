@@ -5,6 +5,7 @@ load_late_stage $::env(STAGE_INPUT) 1
 source flow/tess_top/route_layers.tcl
 source flow/tess_top/eco_clock.tcl
 source flow/tess_top/eco_place.tcl
+source flow/tess_top/eco_patch.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
@@ -65,10 +66,16 @@ set_propagated_clock [all_clocks]
 # routed tile, hold buffers repaired outside it stopped the detailed router with a connectivity error after its
 # first pass.
 global_route -start_incremental
+patch_table_status
 split_far_clock_leaves 30
 move_register_to_loads {u_reset/south_reset_n$_DFF_P_}
+split_scan_load {u_reset/south_reset_n$_DFF_P_}
 add_link_ready_delays $link_ready_delays
-repair_design
+
+# Repair slew to 80% of the limit
+# Run 31's reroute read 69 slew misses at SS, up to 30% over the limit, on nets that the estimates before it had
+# passed.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 report_stage_slack "setup repaired, func"
 read_constraints 1
@@ -99,7 +106,7 @@ puts [format "repaired, placement parasitics: %d slew and %d capacitance violato
     [sta::max_capacitance_violation_count]]
 if {$estimated <= 182} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20
     report_stage_slack "repaired again on placement parasitics, flow"
     puts [format "repaired again on placement parasitics: %d slew violators" [sta::max_slew_violation_count]]
     detailed_placement

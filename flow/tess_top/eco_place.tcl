@@ -144,3 +144,35 @@ proc eco_destroy_empty_nets {} {
     set ::eco_empty_nets {}
     puts "eco: destroyed $destroyed empty nets"
 }
+
+# Give a moved register's scan successor a buffer of its own
+# After run 31's move, the hold repair buffered u_reset/south_reset_n's whole output net for the hold of its scan
+# successor, which stays at the register's old place, and so put 240 ps ahead of its functional load. With the SI pin
+# behind a buffer beside the register, the hold and slew repairs work on that branch alone.
+proc split_scan_load {name} {
+    set block [ord::get_db_block]
+    set register [$block findInst $name]
+    if {$register eq "NULL"} { stop "eco: no register $name" }
+    set output ""
+    foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+    }
+    if {$output eq ""} { stop "eco: $name drives no net" }
+    set scan_loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { lappend scan_loads $iterm }
+    }
+    if {[llength $scan_loads] != 1} { stop "eco: $name drives [llength $scan_loads] SI pins, not one" }
+    regsub {\$_.*$} $name "" base
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "${base}_scan_buffer"]
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${base}_scan_branch"]
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $branch
+    set load [lindex $scan_loads 0]
+    $load disconnect
+    $load connect $branch
+    puts "eco: [[$load getInst] getName]/SI moved behind [$buffer getName]"
+}
