@@ -218,6 +218,12 @@ module tess_top_tb;
   int bound_misses = 0;
   int bound_firsts = 0;
 
+  // issue edge of the first wave of the last patch that reached an idle dispatcher
+  int known_first_issue = -1;
+
+  // patches held after each edge, for BUSY
+  int held_history [HISTORY];
+
   // link protocol
   bit previous_stalled = 1'b0;
   logic [2047:0] previous_data = '0;
@@ -244,6 +250,7 @@ module tess_top_tb;
       count_base[i] = 0;
       for (int j = 0; j < HISTORY; j++) count_history[j][i] = 0;
     end
+    for (int j = 0; j < HISTORY; j++) held_history[j] = 0;
     for (int i = 0; i <= COUNTERS; i++) begin
       clear_lost_seen[i] = 1'b0;
       clear_kept_seen[i] = 1'b0;
@@ -549,6 +556,7 @@ module tess_top_tb;
         last_first_wave_cycles = now - 1 - expected[0].accept_edge;
         if (expected[0].issue_known) begin
           expected[0].first_issue = now - 1 - tile_latency - 3;
+          known_first_issue = expected[0].first_issue;
           if (expected[0].clear_pending) begin
             count_base[COUNTER_TRIANGLES] -= triangles_after(expected[0].factor, expected[0].first_issue,
                                                              expected[0].clear_write_edge);
@@ -594,6 +602,7 @@ module tess_top_tb;
       previous_data = wave_data;
     end
     for (int i = 0; i < COUNTERS; i++) count_history[now % HISTORY][i] = counts[i];
+    held_history[now % HISTORY] = expected.size();
     finish_on_errors();
   end
 
@@ -1421,6 +1430,104 @@ module tess_top_tb;
       if (data !== 32'(enable)) fail($sformatf("CONTROL reads 0x%08h after random write, expected %0d", data, enable));
     end
     write_register(ADDRESS_CONTROL, 32'h1);
+
+    // STATUS across the table's last read
+    run_status_take();
+  endtask
+
+  // Three patches on consecutive edges from E into the idle block: the first (factor 6 to 14) bypasses into the
+  // broadcast register, the second (factor 16) goes to the next-word register and the third is written to the table.
+  // The take of the second word issues the read of the third, which is in flight for one cycle. The third word stays
+  // in the table from edge E + 5 until the dispatcher takes it, 24 waves later.
+  task automatic status_take_case(int index, inout int table_reads, inout int busy_reads);
+    int factor;
+    int last_factor;
+    int waves;
+    int lead;
+    int accept_edge;
+    int first_read_edge;
+    int load_edge;
+    int waited;
+    int read_edges [5];
+    logic [31:0] read_values [5];
+    bit completed;
+    factor = 6 + index % 9;
+    last_factor = random_range(1, 64);
+    waves = wave_count(factor);
+    lead = 2 + index % 4;
+
+    // place the first read's address on the axi_clk edge E + waves + lead
+    align_phase(1'((waves + lead) % 2));
+    accept_edge = edge_count + 1;
+    offer_patch(factor, 0);
+    offer_patch(16, 0);
+    offer_patch(last_factor, 0);
+    step(4);
+    if (expected.size() != 3 || expected[0].accept_edge != accept_edge || expected[2].accept_edge != accept_edge + 2) begin
+      fail($sformatf("patches of factors %0d, 16 and %0d not accepted on edges %0d to %0d", factor, last_factor,
+                     accept_edge, accept_edge + 2));
+      wait_drained(2000);
+      return;
+    end
+
+    // read STATUS back to back across the take
+    first_read_edge = accept_edge + waves + lead;
+    while (edge_count < first_read_edge) step(1);
+    foreach (read_edges[i]) begin
+      axi_read(ADDRESS_STATUS, 0, read_values[i], completed, read_edges[i]);
+      if (!completed) fail("STATUS read across the table's last read dropped");
+    end
+    if (read_edges[0] != first_read_edge)
+      fail($sformatf("STATUS read at edge %0d, planned for %0d", read_edges[0], first_read_edge));
+
+    // find the third word's take from the first patch's, every wave following on the next edge
+    waited = 0;
+    while (known_first_issue < accept_edge && waited < 200) begin
+      step(1);
+      waited++;
+    end
+    if (known_first_issue < accept_edge) fail($sformatf("no first wave of the factor %0d patch accepted at edge %0d", factor, accept_edge));
+    load_edge = known_first_issue + waves + wave_count(16);
+
+    // A read taken at edge A shows the state after edge A - 2.
+    foreach (read_edges[i]) begin
+      int state_edge;
+      state_edge = read_edges[i] - 2;
+      if (held_history[state_edge % HISTORY] > 0) begin
+        busy_reads++;
+        if (!read_values[i][STATUS_BUSY])
+          fail($sformatf("STATUS read at edge %0d reads 0x%08h: BUSY clear with %0d patches held at edge %0d",
+                         read_edges[i], read_values[i], held_history[state_edge % HISTORY], state_edge));
+      end
+      if (state_edge >= accept_edge + 5 && state_edge < load_edge) begin
+        table_reads++;
+        if (read_values[i][STATUS_TABLE_EMPTY])
+          fail($sformatf("STATUS read at edge %0d reads 0x%08h: TABLE_EMPTY set with a word in the table from edge %0d to %0d (factors %0d, 16 and %0d accepted from edge %0d)",
+                         read_edges[i], read_values[i], accept_edge + 5, load_edge - 1, factor, last_factor,
+                         accept_edge));
+      end
+    end
+    wait_drained(2000);
+  endtask
+
+  task automatic run_status_take();
+    int cases;
+    int table_reads;
+    int busy_reads;
+    cases = 64;
+    table_reads = 0;
+    busy_reads = 0;
+    ready_mode = READY_HIGH;
+    wait_drained(2000);
+    for (int index = 0; index < cases; index++) begin
+      status_take_case(index, table_reads, busy_reads);
+      if (index % 16 == 15)
+        $display("STATUS across the table's last read: %0d cases, %0d reads with a word in the table, %0d with a patch held",
+                 index + 1, table_reads, busy_reads);
+    end
+    if (table_reads < 4 * cases)
+      fail($sformatf("only %0d STATUS reads fell while a word was in the table, at least %0d planned", table_reads, 4 * cases));
+    check_idle("after the table's last reads");
   endtask
 
   // mark the counters with an event at the last lost edge and the first counted edge of a CLEAR
@@ -1839,7 +1946,7 @@ module tess_top_tb;
       "back_to_back": begin watchdog_edges = 30000; run_back_to_back(); end
       "full": begin watchdog_edges = 40000; run_full(); end
       "staging_conflict": begin watchdog_edges = 6000; run_staging_conflict(); end
-      "axi": begin watchdog_edges = 6000; run_axi(); end
+      "axi": begin watchdog_edges = 24000; run_axi(); end
       "counters": begin watchdog_edges = 8000; run_counters(); end
       "reset_core": begin watchdog_edges = 10000; run_reset_core(); end
       "reset_axi": begin watchdog_edges = 10000; run_reset_axi(); end
