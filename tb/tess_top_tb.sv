@@ -41,8 +41,9 @@ module tess_top_tb;
   localparam int STAGING_CREDITS = 128;
   localparam int TABLE_WORDS = 64;
   localparam int MAX_TILE_LATENCY = 17;
-  // the smallest factor whose bursts into the idle block leave no gap (plan, Dispatch and staging)
-  localparam int BURST_GAP_FREE_FACTOR = 16;
+  // the smallest factor whose bursts into the idle block leave no gap with wave_ready held high, below the 16 that the
+  // requirements set (plan, Dispatch and staging)
+  localparam int BURST_GAP_FREE_FACTOR = 13;
 
   typedef enum int {
     READY_HIGH,
@@ -1177,19 +1178,29 @@ module tess_top_tb;
     end
     $display("one-wave backlogs done");
 
-    // bursts on every cycle into the idle block with the link ready, which refill the table on every cycle until it
-    // is full: count the ready cycles without a wave while the next patch waits, by factor
+    // bursts on every cycle into the idle block with wave_ready held high, which refill the table on every cycle
+    // until it is full: count the ready cycles without a wave while the next patch waits, by factor
+    // The count depends on the parity of the burst's first edge against the dispatcher's, so each factor starts once
+    // on an even and once on an odd edge, and its figure is the larger count.
+    ready_mode = READY_HIGH;
     bound_count_only = 1'b1;
     for (int factor = 4; factor <= 16; factor++) begin
-      bound_misses = 0;
-      bound_check = 1'b1;
-      for (int i = 0; i < 72; i++) offer_patch(factor, 0);
-      wait_drained(4000);
-      bound_check = 1'b0;
-      $display("FIGURE burst_factor%0d_gap_cycles %0d", factor, bound_misses);
-      if (factor >= BURST_GAP_FREE_FACTOR && bound_misses != 0)
-        fail($sformatf("a burst of factor %0d left %0d ready cycles without a wave while a patch waited", factor,
-                       bound_misses));
+      int gaps [2];
+      for (int start = 0; start < 2; start++) begin
+        while (edge_count % 2 != start) step(1);
+        bound_misses = 0;
+        bound_check = 1'b1;
+        for (int i = 0; i < 72; i++) offer_patch(factor, 0);
+        wait_drained(4000);
+        bound_check = 1'b0;
+        gaps[start] = bound_misses;
+      end
+      $display("bursts of factor %0d: %0d and %0d gap cycles from an even and an odd start", factor, gaps[0], gaps[1]);
+      $display("FIGURE burst_factor%0d_gap_cycles %0d", factor, (gaps[0] > gaps[1]) ? gaps[0] : gaps[1]);
+      foreach (gaps[start])
+        if (factor >= BURST_GAP_FREE_FACTOR && gaps[start] != 0)
+          fail($sformatf("a burst of factor %0d left %0d ready cycles without a wave while a patch waited", factor,
+                         gaps[start]));
     end
     bound_count_only = 1'b0;
   endtask
@@ -1943,7 +1954,7 @@ module tess_top_tb;
       "workload": begin watchdog_edges = 12000; run_workload(); end
       "factors": begin watchdog_edges = 8000; run_factors(); end
       "backpressure": begin watchdog_edges = 12000; run_backpressure(); end
-      "back_to_back": begin watchdog_edges = 30000; run_back_to_back(); end
+      "back_to_back": begin watchdog_edges = 40000; run_back_to_back(); end
       "full": begin watchdog_edges = 40000; run_full(); end
       "staging_conflict": begin watchdog_edges = 6000; run_staging_conflict(); end
       "axi": begin watchdog_edges = 24000; run_axi(); end
