@@ -68,6 +68,7 @@ Run 31: run 30's route through the ECO's full reroute (58 iterations, 3
 markers) and the flavour-swap stage; WNS, TNS and hold are the swap stage's
 own extraction in func mode (hold at FF); DRC is the reroute's marker count;
 see the record for the sign-off runs.
+Run 33: the top bench alone, on the RTL of 9226fe3, with no layout.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -105,4 +106,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
                  ECO
 31    top        ECO, swaps,     +5.1        0              −14.5     0          3    —               ``31-top-eco-vt.rst``
                  final
+33    top        bench           —           —              —         —          —    —               ``33-top-bench-status-sweep.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
