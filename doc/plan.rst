@@ -281,17 +281,18 @@ without one.
 While patches are offered on every cycle, the input refills the table on every
 cycle, and each read of the next-word register costs the writes a cycle that
 only a pause in the input gives back. The table then decides the gaps between
-patches, as ``tess_top_tb`` measures them (runs/29):
+patches, as ``tess_top_tb`` measures them:
 
 =============================================  ==========================================
 case                                           link, with ``wave_ready`` held high
 =============================================  ==========================================
-72 patches offered on every cycle into the     no cycle without a wave from factor 12 up;
-idle block                                     3 to 41 cycles lost a burst for factors
-                                               4 to 11
+72 patches offered on every cycle into the     no cycle without a wave from factor 13 up;
+idle block                                     up to 2 cycles lost a burst at factor 12,
+                                               and up to 60 for factors 4 to 11
+                                               (runs/33)
 table full, a patch offered whenever           1,000 waves in 1,000 cycles from factor 4
 ``patch_ready`` is high                        up; 333 for one-wave patches (factors 1
-                                               to 3)
+                                               to 3) (runs/29)
 =============================================  ==========================================
 
 A one-wave patch needs one read and one write of the table, and the

@@ -52,6 +52,10 @@ block, gap cycles, factors 4 to 16             (16 at 14,   12 up; 3 to 41
                                                6 at 16)     for 4 to 11
 =============================================  ===========  ==============
 
+The back_to_back figures were taken with ``wave_ready`` low about one cycle in
+five, as the sweep then ran, behind the last round of the one-wave backlogs.
+Run 33 gives them with ``wave_ready`` held high.
+
 ``signoff run signoff/tess_top.toml --only lock,design,bench,mutants,coverage``
 on dc8a576: bench 16 of 16, coverage 100% of lines and branches, mutants 25
 of 30 (the same draw and survivors as before, 14, 20, 24, 25 and 31), 12 min
