@@ -14,7 +14,8 @@ block. The protocol at every port and the register map are specified in
 
 The block is not signed off. The tile gives SIGNOFF PASS (runs/10, and on
 each rebuild since, last in runs/29). The top is routed to GDS with an ECO
-stage and a flavour-swap stage after routing (runs/31). Its open items at
+stage and a flavour-swap stage after routing (runs/31), and its whole
+sign-off run gives SIGNOFF OPEN (runs/32). Its open items at
 the boundary are hold at FF into two tiles, slew, and one router via inside a
 tile's obstruction that shorts a record net to the tile's VDD, and the
 static VSS drop (below). Each figure below
@@ -404,25 +405,25 @@ ones that matter at the block's boundary are first.
      - what is open
      - run
    * - ``tess_top:slack``
-     - Routed top after the ECO and the swap stage: func setup +5.1 ps at SS
-       on the stage's extraction; hold −14.6 ps at FF on nine endpoints,
-       dispatch lane and broadcast registers into ``u_tile_9`` and
-       ``u_tile_11``.
-     - runs/31
+     - Routed top after the ECO and the swap stage: setup meets at every
+       corner (func +2.6 ps at SS in sign-off); hold −14.5 ps at FF on nine
+       endpoints, dispatch lane and broadcast registers into ``u_tile_9``
+       and ``u_tile_11``.
+     - runs/32
    * - ``tess_top:lvs``, ``tess_top:routing``
      - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6
        obstructions, left by the ECO's reroute, shorts that net to the tile's
        ``VDD``.
-     - runs/31
+     - runs/31, runs/32
    * - ``tess_top:ir``
      - Static VSS drop 2.14% against 2.0% at the register tree's root buffer
        between the tile rows, an estimate (the SRAMs' typical-only view);
        VDD passes.
-     - runs/31
+     - runs/32
    * - ``tess_top:electrical``
      - 69 pins miss the 320 ps slew limit at SS after the ECO (348 before),
        none the capacitance limit.
-     - runs/31
+     - runs/32
    * - ``top-clock-trunk``
      - The register clock's insertion is about 0.82 ns at SS, set by the
        output queue along the south edge. The tree stage's own repair still
@@ -435,11 +436,12 @@ ones that matter at the block's boundary are first.
        on the repair's own estimate.
      - runs/22, runs/25
    * - ``flat-timing``
-     - Flat timing has not run on the rebuilt top: the script stopped in
-       every session until 6bad782. On run 25's top it failed with the top's
-       own figures, and paths into the tiles read about 73 ps worse flat than
-       through the tile's Liberty view, whose setup values are taken without
-       an input slew.
+     - On run 31's final top, flat timing reads func setup −56.2 ps at SS,
+       with all 17 violators inside the tiles (worst ``broadcast[219]`` into
+       ``u_tile_15``), and hold −10.7 ps at FF (``lane_triangle[73]`` into
+       ``u_tile_10``), where the top's own timing through the tile's Liberty
+       view meets setup. Paths into the tiles read worse flat than through
+       the view, whose setup values are taken without an input slew.
      - runs/25, runs/31
    * - ``top-broadcast-clone``
      - The table word is buffered once a column, not cloned. A detoured

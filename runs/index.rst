@@ -68,6 +68,9 @@ Run 31: run 30's route through the ECO's full reroute (58 iterations, 3
 markers) and the flavour-swap stage; WNS, TNS and hold are the swap stage's
 own extraction in func mode (hold at FF); DRC is the reroute's marker count;
 see the record for the sign-off runs.
+Run 32: run 31's final database, whole sign-off run (SIGNOFF OPEN); WNS is
+func setup at SS, hold the worst over the three corners (FF); DRC is the
+sign-off routing item's marker count.
 
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
@@ -105,4 +108,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
                  ECO
 31    top        ECO, swaps,     +5.1        0              −14.5     0          3    —               ``31-top-eco-vt.rst``
                  final
+32    top        sign-off        +2.6        0              −14.5     —          3    —               ``32-top-signoff.rst``
 ====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================

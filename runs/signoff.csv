@@ -14,22 +14,43 @@ tess_tile,timed_endpoints,13185
 tess_tile,wire_length_um,87841.7
 tess_top,bench_backpressure_random_waves_per_ready_pct,100
 tess_top,bench_backpressure_waves_per_ready_pct,100
-tess_top,bench_cycles,3807
+tess_top,bench_burst_factor10_gap_cycles,8
+tess_top,bench_burst_factor11_gap_cycles,3
+tess_top,bench_burst_factor12_gap_cycles,0
+tess_top,bench_burst_factor13_gap_cycles,0
+tess_top,bench_burst_factor14_gap_cycles,0
+tess_top,bench_burst_factor15_gap_cycles,0
+tess_top,bench_burst_factor16_gap_cycles,0
+tess_top,bench_burst_factor4_gap_cycles,41
+tess_top,bench_burst_factor5_gap_cycles,40
+tess_top,bench_burst_factor6_gap_cycles,41
+tess_top,bench_burst_factor7_gap_cycles,28
+tess_top,bench_burst_factor8_gap_cycles,27
+tess_top,bench_burst_factor9_gap_cycles,21
+tess_top,bench_cycles,4077
 tess_top,bench_first_wave_cycles,20
 tess_top,bench_full_waves_per_16_cycles,15.94
+tess_top,bench_least_full_waves_in_16_cycles,15
+tess_top,bench_refill_factor16_waves_per_1000_cycles,1000
+tess_top,bench_refill_factor1_waves_per_1000_cycles,333
+tess_top,bench_refill_factor2_waves_per_1000_cycles,333
+tess_top,bench_refill_factor3_waves_per_1000_cycles,333
+tess_top,bench_refill_factor4_waves_per_1000_cycles,1000
+tess_top,bench_refill_factor5_waves_per_1000_cycles,1000
+tess_top,bench_refill_factor6_waves_per_1000_cycles,1000
 tess_top,bench_staging_conflict_factor16_full_waves_per_16_cycles,16
 tess_top,bench_staging_conflict_full_waves_per_16_cycles,15.47
 tess_top,bench_sustained_from_ns,511.679
-tess_top,bench_sustained_to_ns,3529.22
-tess_top,cell_area_um2,8121.12
+tess_top,bench_sustained_to_ns,3782.49
+tess_top,cell_area_um2,10715
 tess_top,core_area_um2,298972
 tess_top,die_area_um2,303846
 tess_top,excepted_endpoints,0
 tess_top,exceptions,2
-tess_top,hold_slack_ns,-0.027083
+tess_top,hold_slack_ns,-0.014535
 tess_top,period_ns,0.938
-tess_top,power_mw,325.053
-tess_top,setup_slack_ns,-0.262486
-tess_top,synth_cells,27957
-tess_top,timed_endpoints,64046
-tess_top,wire_length_um,1.92554e+06
+tess_top,power_mw,335.228
+tess_top,setup_slack_ns,0.002568
+tess_top,synth_cells,40397
+tess_top,timed_endpoints,74314
+tess_top,wire_length_um,2.23382e+06

@@ -19,19 +19,14 @@ The top was rebuilt from synthesis on the same RTL (run 29), routed (run 30)
 and repaired after routing (run 31): the ECO stage splits long clock leaves,
 moves the south reset register beside its loads, repairs slew, setup and hold
 and routes the whole design again, and a second stage swaps cells between the
-kit's flavours to repair setup without routing. The whole sign-off run of
-run 31, stopped after 1 h 27 min before its routing and record items, ran on a database whose swap stage had taken the wires off the
-swapped cells' 42 nets: it passes the function checks, the bench (16 of
-16), coverage, equivalence, gate-level simulation, crossings, placement, the
-grid, power and the sampled DRC windows, and meets setup at every corner in
-both modes (with the 42 nets read without wire); hold misses by 14.6 ps at FF into two tiles (nine endpoints), 68
-pins miss the slew limit at SS, the static VSS drop reads 2.14% against 2.0%
-(an estimate), the mutant draw stays at 25 of 30, and LVS
-finds the 42 opens and one short, VDD to `record[401]`, at the router's via
-stack inside `u_tile_13`. The stage now swaps in a session of its own, and
-sign-off's LVS on the mended database finds only the short (run 31). A whole
-sign-off run of the mended database, the short's repair, hold and slew are
-the next work (`signoff/pending`).
+kit's flavours to repair setup without routing. Its whole sign-off run (run
+32) gives SIGNOFF OPEN. Every failing item is on `signoff/pending`: hold
+misses by 14.5 ps at FF into two tiles (nine endpoints), 69 pins miss the
+slew limit at SS, the static VSS drop reads 2.14% against 2.0% (an estimate),
+the mutant draw stays at 25 of 30, and LVS and the routing check find one
+short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`.
+Setup meets at every corner in both modes (+2.6 ps at SS), and the function
+checks, parasitics, the grid, power and the sampled DRC windows pass.
 
 The RTL is frozen at commit d4b16c9, with the later changes that
 `doc/design_review.rst` gives their reasons for (R9, R13, R3 in commits
@@ -47,13 +42,13 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
 | top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` and on R14's table | runs/25, 26, 29 | |
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
-| top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13` (`signoff run --only lvs` on the final database: 6 of 7 items pass) | runs/31 | the short is the routing marker below; the whole sign-off run's database, from before 48de648, had 42 nets open as well, which the swap stage had unwired |
+| top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`; 0 of 71,859 nets open (6 of 7 items pass) | runs/32 | the short is the routing marker below |
 | top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25, 30 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
-| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD passes (run 25: VDD 1.30%, VSS 1.89%) | runs/31 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; not traced |
+| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; not traced |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
-| top setup | open | func +5.1 ps at SS on the swap stage's extraction, +5.5 ps on the final stage's (run 30 before the ECO: −51.3 ps); sign-off's figure in runs/31 | runs/30, 31 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
-| top hold | open | −14.6 ps at FF on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps) |
-| top slew | open | 69 pins at SS on the ECO's extraction, worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate |
+| top setup | closed | func +2.6 ps at SS in sign-off, shift +2,754.2 ps, met at TT and FF (run 30 before the ECO: −51.3 ps) | runs/30, 31, 32 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
+| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps) |
+| top slew | open | 69 pins at SS in sign-off (14 at TT, 13 at FF), worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31, 32 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate |
 | top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
 | `STATUS.TABLE_EMPTY` | open | reads 1 for one `clk` cycle while the table's last word is read into the next-word register | runs/30 | found by reading `rtl/tess_table.sv` and shown by `scripts/trials/table_empty_probe.sv` (Icarus, the table alone): its `empty` term counts SRAM words, wait registers and the next-word register but not the read in flight; the mend is one term, and waits for the next build of the top from synthesis, since the routed top is of dc8a576 |
 | top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 31's final database | runs/31 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
