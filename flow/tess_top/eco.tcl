@@ -82,16 +82,7 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 report_stage_slack "setup repaired, flow"
 
-# Hold the tiles' inputs 25 ps beyond the margin
-# Run 31's reroute left hold 24.5 ps below the guides' figure at lane and broadcast inputs of the tiles
-# (lane_valid[11] into u_tile_11/in_valid: at least +10.0 ps after the repair, -14.5 ps routed), and no other endpoint
-# below zero.
-# The minimum delay stands for this repair alone.
-set tile_inputs [get_pins u_tile_*/in_*]
-set_min_delay 25 -to $tile_inputs
 repair_timing -hold -hold_margin 10 -max_utilization 85 -skip_buffer_removal
-report_stage_slack "repaired, flow, tile inputs 25 ps more"
-unset_path_exceptions -hold -to $tile_inputs
 report_stage_slack "repaired, flow"
 
 # Legalize the new cells and route their guides
