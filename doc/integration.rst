@@ -410,6 +410,12 @@ ones that matter at the block's boundary are first.
        endpoints, dispatch lane and broadcast registers into ``u_tile_9``
        and ``u_tile_11``.
      - runs/32
+   * - ``tess_top:equiv``, ``tess_top:rtl``, ``tess_top:gatesim``
+     - The routed top predates the table status mend of 9226fe3, so its
+       ``STATUS.TABLE_EMPTY`` can read 1 for one cycle while the table's last
+       word is read into the next-word register. The ECO adds the mend as a
+       patch, which is not yet routed.
+     - runs/33, runs/34
    * - ``tess_top:lvs``, ``tess_top:routing``
      - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6
        obstructions, left by the ECO's reroute, shorts that net to the tile's

@@ -633,6 +633,22 @@ The same stage reads two things that the route decides
   is placed at its loads and clocked from the nearest ungated leaf there, and
   the wire moves to its D net, which has a cycle of slack.
 
+The same stage carries one functional change. The top's layout is
+synthesised from the RTL without the table status mend
+(``flow/tess_top/table_status.patch``, taken out of a copy of the RTL before
+synthesis), and the ECO adds the mend as three gates ahead of the register
+block (``flow/tess_top/eco_patch.tcl``): ``table_empty`` is ANDed with the
+inverted output of the table's read register, and ``table_holds_word`` is
+ORed with that register. Sign-off's equivalence check proves the final
+netlist against a synthesis of the committed RTL (``make synth-top-rtl``),
+which the patched netlist passes on run 30's routed database (runs/34). The
+ECO with the patch has not yet been routed.
+
+Slew is repaired to 80% of the limit, because run 31's reroute left 69 pins
+up to 30% over it that the repair had read as met. The moved reset
+register's scan successor gets a buffer of its own beside the register, so
+that its hold buffers stand on that branch alone.
+
 Ahead of its full reroute the ECO blocks M6 over the 0.931 um strip along
 each tile's east edge that the tile abstract's M6 obstruction leaves open,
 since that strip leads nowhere and every earlier router marker lay in it

@@ -72,43 +72,50 @@ Run 32: run 31's final database, whole sign-off run (SIGNOFF OPEN); WNS is
 func setup at SS, hold the worst over the three corners (FF); DRC is the
 sign-off routing item's marker count.
 Run 33: the top bench alone, on the RTL of 9226fe3, with no layout.
+Run 34: the ECO with the table status patch and 25 ps more hold at the
+tiles' inputs, stopped in its reroute; WNS, TNS and hold are the stage's own
+figures after its repairs, on the routed extraction and the repair's
+estimates (func setup, flow hold), and DRC is the reroute's count after six
+iterations.
 
-====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
-run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC  area (um2)      record
-====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
-01    both       synthesis       —           —              —         —          —    2,770.8 tile    ``01-sizing.rst``
-02    tile       placement       +1.1        0              +31.6     —          —    3,013.1 cells   ``02-tile-l12-place.rst``
-03    tile       placement       +150.4      0              +32.1     —          —    3,083.5 cells   ``03-tile-l13-place.rst``
-04    top        placement       −650.8      −1,393,703     +11.0     —          —    7,270.0 cells   ``04-top-first-place.rst``
-05    top        placement       −344.8      −445,803       +11.1     —          —    6,706.6 cells   ``05-top-clone-place.rst``
-06    tile       placement       +202.7      0              +31.4     —          —    3,079.3 cells   ``06-tile-balanced-place.rst``
-07    top        placement       −326.5      −453,982       +11.1     —          —    6,634.4 cells   ``07-top-pull-place.rst``
-08    top        placement       −280.5      −424,675       +11.1     —          —    6,684.7 cells   ``08-top-columns-place.rst``
-09    top        placement       −230.6      −28,538        +11.1     —          —    6,741.6 cells   ``09-top-bank-clone-place.rst``
-10    tile       sign-off        +196.4      0              +6.7      0          0    3,233.8 cells   ``10-tile-route.rst``
-11    top        clock tree      —           —              −127.6    —          —    —               ``11-top-clock-tree.rst``
-12    top        global route    −197.8      −26,687        +11.1     130,352    —    6,705.3 cells   ``12-top-global-route.rst``
-13    top        global route    +347.3 [1]  —              —         0 [2]      —    —               ``13-top-column-distribution.rst``
-14    top        global route    −356.6      −114,015       −22.8     0 [3]      —    —               ``14-top-tree-global-route.rst``
-15    top        route           −504.0      −117,471       −228.0    0          0    —               ``15-top-route.rst``
-16    top        global route    −557.8      −1,624,489     −141.2    2,718 [4]  —    —               ``16-top-rebuild.rst``
-17    top        global route    −763.4      −2,155,826     −50.3     728 [4]    —    —               ``17-top-frame.rst``
-18    top        route           −557.0      −144,930       −129.9    0          0    —               ``18-top-route.rst``
-19    top        sign-off        −540.1      −143,888       −129.9    0          0    7,958.5 cells   ``19-top-signoff.rst``
-20    top        global route    −380.4      −97,635        −93.0     442 [5]    —    —               ``20-top-rebuild.rst``
-21    top        global route    −183.1      −36,226        −45.7     0          —    —               ``21-top-trunk-route.rst``
-22    top        global route    −280.5      −53,457        −64.3     0          —    —               ``22-top-route-offsets.rst``
-23    top        sign-off        −249.5      −62,290        −32.2     0          0    8,087.7 cells   ``23-top-route.rst``
-24    top        sign-off        −246.0      −58,500        −27.2     0          [6]  8,114.2 cells   ``24-top-eco.rst``
-25    top        sign-off        −262.5      −59,830        −27.1     0          0    8,121.1 cells   ``25-top-eco-rerun.rst``
-26    top        placement       −206.5      −3,870         −147.4    —          —    8,323.5 cells   ``26-top-link-place.rst``
-27    top        global route    −58.4       −1,249         +2.4      0 [7]      —    —               ``27-top-link-tree.rst``
-28    top        global route    +1.5        0              −0.7      0          [8]  —               ``28-top-queue-spread.rst``
-29    both       tile sign-off   +196.4      0              +6.7      —          0    —               ``29-table-read-rebuild.rst``
-30    top        sign-off, no    −51.3       −662           −31.1     0          0    10,604 cells    ``30-top-route-read.rst``
+====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
+run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
+====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
+01    both       synthesis       —           —              —         —          —      2,770.8 tile    ``01-sizing.rst``
+02    tile       placement       +1.1        0              +31.6     —          —      3,013.1 cells   ``02-tile-l12-place.rst``
+03    tile       placement       +150.4      0              +32.1     —          —      3,083.5 cells   ``03-tile-l13-place.rst``
+04    top        placement       −650.8      −1,393,703     +11.0     —          —      7,270.0 cells   ``04-top-first-place.rst``
+05    top        placement       −344.8      −445,803       +11.1     —          —      6,706.6 cells   ``05-top-clone-place.rst``
+06    tile       placement       +202.7      0              +31.4     —          —      3,079.3 cells   ``06-tile-balanced-place.rst``
+07    top        placement       −326.5      −453,982       +11.1     —          —      6,634.4 cells   ``07-top-pull-place.rst``
+08    top        placement       −280.5      −424,675       +11.1     —          —      6,684.7 cells   ``08-top-columns-place.rst``
+09    top        placement       −230.6      −28,538        +11.1     —          —      6,741.6 cells   ``09-top-bank-clone-place.rst``
+10    tile       sign-off        +196.4      0              +6.7      0          0      3,233.8 cells   ``10-tile-route.rst``
+11    top        clock tree      —           —              −127.6    —          —      —               ``11-top-clock-tree.rst``
+12    top        global route    −197.8      −26,687        +11.1     130,352    —      6,705.3 cells   ``12-top-global-route.rst``
+13    top        global route    +347.3 [1]  —              —         0 [2]      —      —               ``13-top-column-distribution.rst``
+14    top        global route    −356.6      −114,015       −22.8     0 [3]      —      —               ``14-top-tree-global-route.rst``
+15    top        route           −504.0      −117,471       −228.0    0          0      —               ``15-top-route.rst``
+16    top        global route    −557.8      −1,624,489     −141.2    2,718 [4]  —      —               ``16-top-rebuild.rst``
+17    top        global route    −763.4      −2,155,826     −50.3     728 [4]    —      —               ``17-top-frame.rst``
+18    top        route           −557.0      −144,930       −129.9    0          0      —               ``18-top-route.rst``
+19    top        sign-off        −540.1      −143,888       −129.9    0          0      7,958.5 cells   ``19-top-signoff.rst``
+20    top        global route    −380.4      −97,635        −93.0     442 [5]    —      —               ``20-top-rebuild.rst``
+21    top        global route    −183.1      −36,226        −45.7     0          —      —               ``21-top-trunk-route.rst``
+22    top        global route    −280.5      −53,457        −64.3     0          —      —               ``22-top-route-offsets.rst``
+23    top        sign-off        −249.5      −62,290        −32.2     0          0      8,087.7 cells   ``23-top-route.rst``
+24    top        sign-off        −246.0      −58,500        −27.2     0          [6]    8,114.2 cells   ``24-top-eco.rst``
+25    top        sign-off        −262.5      −59,830        −27.1     0          0      8,121.1 cells   ``25-top-eco-rerun.rst``
+26    top        placement       −206.5      −3,870         −147.4    —          —      8,323.5 cells   ``26-top-link-place.rst``
+27    top        global route    −58.4       −1,249         +2.4      0 [7]      —      —               ``27-top-link-tree.rst``
+28    top        global route    +1.5        0              −0.7      0          [8]    —               ``28-top-queue-spread.rst``
+29    both       tile sign-off   +196.4      0              +6.7      —          0      —               ``29-table-read-rebuild.rst``
+30    top        sign-off, no    −51.3       −662           −31.1     0          0      10,604 cells    ``30-top-route-read.rst``
                  ECO
-31    top        ECO, swaps,     +5.1        0              −14.5     0          3    —               ``31-top-eco-vt.rst``
+31    top        ECO, swaps,     +5.1        0              −14.5     0          3      —               ``31-top-eco-vt.rst``
                  final
-32    top        sign-off        +2.6        0              −14.5     —          3    —               ``32-top-signoff.rst``
-33    top        bench           —           —              —         —          —    —               ``33-top-bench-status-sweep.rst``
-====  =========  ==============  ==========  =============  ========  =========  ===  ==============  ===========================
+32    top        sign-off        +2.6        0              −14.5     —          3      —               ``32-top-signoff.rst``
+33    top        bench           —           —              —         —          —      —               ``33-top-bench-status-sweep.rst``
+34    top        ECO reroute,    +0.8        0              +10.0     0          4,946  —               ``34-top-status-eco.rst``
+                 stopped
+====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================

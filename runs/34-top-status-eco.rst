@@ -1,0 +1,103 @@
+Run 34: the table status mend as an ECO patch, and an ECO reroute that did not converge
+=======================================================================================
+
+The table status mend of 9226fe3 (the read in flight counted in
+``TABLE_EMPTY`` and ``BUSY``) changes two terms of the top's RTL. Since run
+30's routed top was built from the RTL before it, the mend goes in as an ECO
+patch instead of a new placement and route: the layout's synthesis reads a
+copy of the RTL with ``flow/tess_top/table_status.patch`` taken out, and the
+ECO stage adds three gates (``flow/tess_top/eco_patch.tcl``). Sign-off proves
+the final netlist against a synthesis of the committed RTL (``make
+synth-top-rtl``). Commits: d651bfc (the two syntheses), c17394d (the patch, a
+buffer for the reset register's scan successor, slew to 80%), d761b93 (25 ps
+more hold at the tiles' inputs, taken out again in 8c60e4a).
+
+The patch
+---------
+
+In the netlist ``table_empty`` and ``table_holds_word`` are the table's two
+outputs into the register block, and the table's read register keeps only
+its inverted output. ``patch_table_status`` ANDs ``table_empty`` with that
+output (``u_table/empty_mend``) and ORs the register, through an inverter,
+into ``table_holds_word`` (``u_table/holds_word_mend``)::
+
+   patch: table_empty and read_pending low into u_table/empty_mend, 1 loads moved
+   patch: table_holds_word or read_pending into u_table/holds_word_mend, 1 loads moved
+
+Sign-off's equivalence item, run alone on run 30's routed database, against
+the committed RTL's synthesis::
+
+   with the patch      PASS  equiv  6 of 6 items passed, 90 s
+   without the patch   FAIL  equiv  5 of 6 items passed, 156 s
+                       fail registers: 2 of 11532 registers' next states differ from the
+                       synthesised netlist: u_registers.busy, u_registers.status_table_empty
+
+The stamp of the layout's synthesis hashes the copy under the RTL's own
+names, so it matched run 29's stamp and nothing before the ECO was built
+again.
+
+The ECO with its margins
+------------------------
+
+``make gds-top`` (eight threads) from run 30's ``5_2_route`` stamp, in a
+build folder of its own. It ran beside run 32's sign-off for its first
+1 h 35 min and beside a CI run for 26 min. Up to the reroute::
+
+   setup repaired, func: setup WNS 0.8 ps, TNS 0.0 ps, hold WNS -46.3 ps
+   [INFO RSZ-0038] Inserted 461 buffers in 443 nets.         (run 31: 160)
+   [INFO RSZ-0032] Inserted 2274 hold buffers.               (run 31: 1,295)
+   eco: 100058 instances, took the wires off 65298 nets      (run 31: 98,681)
+
+The reroute did not converge. Its first six iterations took 2 h 37 min, and
+it was stopped early in the seventh:
+
+==========  ======  ======  ======  =====  =====  =====  ======
+iteration   0       1       2       3      4      5      6
+==========  ======  ======  ======  =====  =====  =====  ======
+run 31      35,249  11,498  11,486  1,663  353    141    83
+run 34      43,952  18,232  18,161  6,981  5,596  4,946  stopped
+==========  ======  ======  ======  =====  =====  =====  ======
+
+The markers were spread over M2 to M6 (iteration 5: 2,021 end-of-line
+keep-out, 1,666 shorts, 433 spacing, 407 end-of-line, 379 cut spacing, 40
+rechecks).
+
+To find what the margins added, the stage was run up to its reroute three
+times on run 30's routed database and its extraction
+(``scripts/trials/eco_hold_variants.sh``, which saves each database, and
+``scripts/trials/eco_buffer_places.tcl``):
+
+=============================  ==============  =============  ===========
+variant                        slew buffers    hold buffers   hold cells
+                                                              near a tile
+=============================  ==============  =============  ===========
+as run, tile inputs +25 ps     461 + 98        2,274          713
+without the tile margin        461 + 100       1,292          473
+without either margin          160 + 3         1,294          476
+=============================  ==============  =============  ===========
+
+"Near a tile" counts every hold buffer of the database within 5 um of a
+tile's outline. The tile margin added 982 hold buffers, 240 of them beside
+the tiles' pins, where the channels between the tiles are 11.3 and 11.9 um
+wide; the slew margin added about 400 buffers along long nets, 26 of them
+near a tile. The global route closed without overflow in all three, so the
+difference shows only in the detailed route. 8c60e4a takes the tile margin
+out and keeps the slew margin.
+
+No database was saved after the reroute began, so the run has no layout
+picture. A second run of the stage with the committed flow (8c60e4a) was started at
+once; it had not finished its reroute when the session's work was landed,
+and its figures are the next run's.
+
+What is left
+------------
+
+The routed top of record is still run 31's, without the mend: sign-off's
+equivalence item fails on it against the committed RTL (shown above on the
+database before its ECO), and the ``rtl`` and ``gatesim`` items are
+expected to fail on the same two registers and on the new ``STATUS`` check of
+``test=axi`` (not run). The hold misses into ``u_tile_9`` and ``u_tile_11``
+have no repair that the reroute leaves in place. ``BUSY`` has a second term
+for the same word, but no bench case shows ``BUSY`` clear without it, because
+the dispatcher's own term is set whenever the table's read is in flight
+(runs/33).

@@ -28,9 +28,20 @@ short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`.
 Setup meets at every corner in both modes (+2.6 ps at SS), and the function
 checks, parasitics, the grid, power and the sampled DRC windows pass.
 
+That routed top predates the table status mend of commit 9226fe3
+(`STATUS.TABLE_EMPTY` and `BUSY` now count the word being read from the
+table's SRAM). The mend goes into the layout as an ECO patch of three gates,
+which sign-off's equivalence check proves against the committed RTL on the
+routed database (run 34). The first ECO run with the patch also held the
+tiles' inputs to 25 ps more hold, and its reroute did not converge (4,946
+markers after six iterations), so that margin is taken out again. Until the
+ECO is run again, sign-off's equivalence, RTL and gate-level items fail on
+the routed top of record (`signoff/pending`).
+
 The RTL is frozen at commit d4b16c9, with the later changes that
 `doc/design_review.rst` gives their reasons for (R9, R13, R3 in commits
-7c9b215, 4f2f524 and defca0e, and R14 in commits 3f5c9ba and dc8a576). Since
+7c9b215, 4f2f524 and defca0e, and R14 in commits 3f5c9ba and dc8a576), and
+the table status mend of commit 9226fe3. Since
 R3 the output queue registers `wave_ready` beside its pin, with the port
 unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 320 um about the die centre.
@@ -47,10 +58,10 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; not traced |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
 | top setup | closed | func +2.6 ps at SS in sign-off, shift +2,754.2 ps, met at TT and FF (run 30 before the ECO: −51.3 ps) | runs/30, 31, 32 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
-| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps) |
+| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps); 25 ps more hold at the tiles' inputs in the ECO added 982 hold buffers (2,274 against 1,292) and its reroute did not converge (runs/34) |
 | top slew | open | 69 pins at SS in sign-off (14 at TT, 13 at FF), worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31, 32 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate |
 | top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
-| `STATUS.TABLE_EMPTY` | open | reads 1 for one `clk` cycle while the table's last word is read into the next-word register | runs/30 | found by reading `rtl/tess_table.sv` and shown by `scripts/trials/table_empty_probe.sv` (Icarus, the table alone): its `empty` term counts SRAM words, wait registers and the next-word register but not the read in flight; the mend is one term, and waits for the next build of the top from synthesis, since the routed top is of dc8a576 |
+| `STATUS.TABLE_EMPTY` | open (layout) | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it | runs/33, 34 | the routed top predates the mend; the ECO adds it as three gates, proved by sign-off's equivalence item on the routed database (6 of 6; 5 of 6 without the patch, on `busy` and `status_table_empty`), and the ECO's reroute with it is the next run |
 | top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 31's final database | runs/31 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
@@ -185,6 +196,7 @@ database, and rebuilds a stage when the content of its inputs changes:
 | target | result |
 |---|---|
 | `place-tile`, `place-top` | databases to placement, `report-*` their summary |
+| `synth-top-rtl` | a synthesis of the committed top RTL, which sign-off's equivalence check reads (below) |
 | `route-tile`, `route-top` | clock tree, global and detailed route, the top's ECO (`flow/tess_top/eco.tcl`), filler, final database, netlist, SPEF and SDC |
 | `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
 | `gds-top ECO=0` | the top's detailed route taken to fill, final and GDS without its ECO, to read the route alone; the fill stage's stamp records the choice, so a build folder that switches rebuilds from the fill stage |
@@ -196,6 +208,13 @@ database, and rebuilds a stage when the content of its inputs changes:
 | `signoff-tile`, `signoff-top` | a whole `signoff run` of the level |
 | `own-checks` | the project's own scripts on the final databases (below) |
 | `signoff` | all of the above from a clean checkout |
+
+The top's layout is synthesised from a copy of the RTL with
+`flow/tess_top/table_status.patch` taken out, so that the table status mend
+did not need a new placement and route. The ECO stage adds the mend as gates
+(`flow/tess_top/eco_patch.tcl`), and `signoff/tess_top.toml` names the
+synthesis of the committed RTL as the netlist that the final one is proved
+equal to. A patch that no longer comes out of the RTL stops the build.
 
 The project's own scripts cover what `signoff` does not check. Each has a
 target that feeds it a bad input and expects it to fail.
