@@ -55,7 +55,7 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
 | top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`; 0 of 71,859 nets open (6 of 7 items pass) | runs/32 | the short is the routing marker below |
 | top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25, 30 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
-| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; not traced |
+| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; the worst nodes lie on the top rows of the channel between the tile rows, under tap 59's root buffer and 16 of its delay buffers that the clock balancing placed in a cluster about 5 um long |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
 | top setup | closed | func +2.6 ps at SS in sign-off, shift +2,754.2 ps, met at TT and FF (run 30 before the ECO: −51.3 ps) | runs/30, 31, 32 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
 | top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps); 25 ps more hold at the tiles' inputs in the ECO added 982 hold buffers (2,274 against 1,292) and its reroute did not converge (runs/34) |
