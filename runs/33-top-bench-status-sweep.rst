@@ -117,3 +117,7 @@ Not done in this run
 - Gate simulation of the new checks, and ``.ci/run``.
 - The top's layout was not rebuilt. Its routed database is of the RTL before
   9226fe3, so the ``STATUS.TABLE_EMPTY`` row of ``README.md`` is left open.
+
+``signoff run signoff/tess_top.toml --only bench --record`` at 7edfebf renewed
+the bench figures of ``runs/signoff.csv`` from this bench (16 of 16 items
+pass), among them the burst gaps above.

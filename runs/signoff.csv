@@ -14,19 +14,19 @@ tess_tile,timed_endpoints,13185
 tess_tile,wire_length_um,87841.7
 tess_top,bench_backpressure_random_waves_per_ready_pct,100
 tess_top,bench_backpressure_waves_per_ready_pct,100
-tess_top,bench_burst_factor10_gap_cycles,8
-tess_top,bench_burst_factor11_gap_cycles,3
-tess_top,bench_burst_factor12_gap_cycles,0
+tess_top,bench_burst_factor10_gap_cycles,22
+tess_top,bench_burst_factor11_gap_cycles,12
+tess_top,bench_burst_factor12_gap_cycles,2
 tess_top,bench_burst_factor13_gap_cycles,0
 tess_top,bench_burst_factor14_gap_cycles,0
 tess_top,bench_burst_factor15_gap_cycles,0
 tess_top,bench_burst_factor16_gap_cycles,0
-tess_top,bench_burst_factor4_gap_cycles,41
-tess_top,bench_burst_factor5_gap_cycles,40
-tess_top,bench_burst_factor6_gap_cycles,41
-tess_top,bench_burst_factor7_gap_cycles,28
-tess_top,bench_burst_factor8_gap_cycles,27
-tess_top,bench_burst_factor9_gap_cycles,21
+tess_top,bench_burst_factor4_gap_cycles,60
+tess_top,bench_burst_factor5_gap_cycles,56
+tess_top,bench_burst_factor6_gap_cycles,52
+tess_top,bench_burst_factor7_gap_cycles,46
+tess_top,bench_burst_factor8_gap_cycles,42
+tess_top,bench_burst_factor9_gap_cycles,32
 tess_top,bench_cycles,4077
 tess_top,bench_first_wave_cycles,20
 tess_top,bench_full_waves_per_16_cycles,15.94
