@@ -89,6 +89,36 @@ picture. A second run of the stage with the committed flow (8c60e4a) was started
 once; it had not finished its reroute when the session's work was landed,
 and its figures are the next run's.
 
+Where the hold into the tiles goes
+----------------------------------
+
+``scripts/trials/hold_guides_vs_route.tcl`` timed the worst tile input on the
+stage's database before its reroute (the variant without the tile margin, on
+its guides) and on run 31's final database with its extraction. The path is
+``lane_valid[11]`` to ``u_tile_11/in_valid``, at FF:
+
+=========================================  ==========  ========  ========
+arrival (ps)                               guides      routed    change
+=========================================  ==========  ========  ========
+launch clock at the register               361.7       357.1     −4.6
+register, inverter and wire                90.9        83.2      −7.7
+tile clock, at ``clock_frame_middle``      103.9       118.2     +14.3
+tile clock, at the tile's pin              348.2       362.9     +14.7
+slack                                      +12.5       −14.5     −27.0
+=========================================  ==========  ========  ========
+
+Most of the loss is on the tiles' clock: the frame's trunk wire to
+``clock_frame_middle``, which serves the tiles alone, reads 14.3 ps later
+routed than on its guides, while the registers' tree that launches the lane
+bits does not. The tiles' inputs have setup to spare (+141.8 ps into
+``u_tile_9``, +153.6 ps into ``u_tile_11`` at SS), so an earlier tile clock
+costs nothing there. ``scripts/trials/tile_clock_swap.tcl`` swapped the one
+delay buffer on each of the two tiles' clock pins to SLVT on run 31's final
+database, which needs no route: hold into ``u_tile_11`` went from −14.5 to
+−10.2 ps and into ``u_tile_9`` from −9.7 to −5.6 ps, setup stayed at +5.1 ps.
+That is not enough alone; balancing the tiles' clock on route-corrected
+arrivals, as the registers' tree already is, would take the rest.
+
 What is left
 ------------
 
