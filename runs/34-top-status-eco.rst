@@ -92,32 +92,40 @@ and its figures are the next run's.
 Where the hold into the tiles goes
 ----------------------------------
 
-``scripts/trials/hold_guides_vs_route.tcl`` timed the worst tile input on the
-stage's database before its reroute (the variant without the tile margin, on
-its guides) and on run 31's final database with its extraction. The path is
-``lane_valid[11]`` to ``u_tile_11/in_valid``, at FF:
+``scripts/trials/hold_guides_vs_route.tcl`` timed the worst tile input,
+``lane_valid[11]`` to ``u_tile_11/in_valid`` at FF, three ways: on the stage's
+database before its reroute (the variant without the tile margin) with the
+extraction of run 30's route that the stage itself reads, on the same database
+with its guides' parasitics, and on run 31's final database with its
+extraction:
 
-=========================================  ==========  ========  ========
-arrival (ps)                               guides      routed    change
-=========================================  ==========  ========  ========
-launch clock at the register               361.7       357.1     −4.6
-register, inverter and wire                90.9        83.2      −7.7
-tile clock, at ``clock_frame_middle``      103.9       118.2     +14.3
-tile clock, at the tile's pin              348.2       362.9     +14.7
-slack                                      +12.5       −14.5     −27.0
-=========================================  ==========  ========  ========
+=====================================  ===========  ========  ========
+arrival (ps)                           stage's      guides    routed
+                                       view
+=====================================  ===========  ========  ========
+``clock_register_north_1_1`` output    246.3        —         232.2
+launch clock at the register           383.7        361.7     357.1
+register, inverter and wire            82.9         90.9      83.2
+tile clock at the tile's pin           362.7        348.2     362.9
+slack                                  +11.9        +12.5     −14.5
+=====================================  ===========  ========  ========
 
-Most of the loss is on the tiles' clock: the frame's trunk wire to
-``clock_frame_middle``, which serves the tiles alone, reads 14.3 ps later
-routed than on its guides, while the registers' tree that launches the lane
-bits does not. The tiles' inputs have setup to spare (+141.8 ps into
-``u_tile_9``, +153.6 ps into ``u_tile_11`` at SS), so an earlier tile clock
-costs nothing there. ``scripts/trials/tile_clock_swap.tcl`` swapped the one
-delay buffer on each of the two tiles' clock pins to SLVT on run 31's final
-database, which needs no route: hold into ``u_tile_11`` went from −14.5 to
-−10.2 ps and into ``u_tile_9`` from −9.7 to −5.6 ps, setup stayed at +5.1 ps.
-That is not enough alone; balancing the tiles' clock on route-corrected
-arrivals, as the registers' tree already is, would take the rest.
+The tiles' clock and the data read the same in the stage's view as routed.
+The launch clock does not: the stage had split the leaf of
+``clock_register_north_1_1`` (one register moved 39.8 um west to a copy of
+the buffer), and that net kept its extracted parasitics from before the
+split, wire to the moved register included. Its buffer and the delay chain
+after it read 26.6 ps late, so the hold repair saw the lane registers launch
+late and left their paths into ``u_tile_9`` and ``u_tile_11`` alone. Hold
+would be repaired on true figures if the nets that the stage changes lose
+their stale parasitics before the repair.
+
+The tiles' inputs have setup to spare (+141.8 ps into ``u_tile_9``, +153.6 ps
+into ``u_tile_11`` at SS). ``scripts/trials/tile_clock_swap.tcl`` swapped the
+one delay buffer on each of the two tiles' clock pins to SLVT on run 31's
+final database, which needs no route: hold into ``u_tile_11`` went from
+−14.5 to −10.2 ps and into ``u_tile_9`` from −9.7 to −5.6 ps, and setup
+stayed at +5.1 ps.
 
 What is left
 ------------

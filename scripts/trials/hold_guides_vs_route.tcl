@@ -1,6 +1,6 @@
 # Hold of the worst tile inputs on the ECO's guides or on a routed extraction (not part of the flow; runs/34)
 # TRIAL_ODB is a database of the ECO stage saved before its reroute (scripts/trials/eco_hold_variants.sh), timed on its
-# guides, or a routed database with TRIAL_SPEF, its extraction.
+# guides, or on the extraction that the stage reads (TRIAL_SPEF); or a routed database with TRIAL_SPEF, its extraction.
 source flow/late.tcl
 load_late_stage $::env(TRIAL_ODB) 1
 source flow/tess_top/route_layers.tcl

@@ -58,7 +58,7 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; the worst nodes lie on the top rows of the channel between the tile rows, under tap 59's root buffer and 16 of its delay buffers that the clock balancing placed in a cluster about 5 um long |
 | top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
 | top setup | closed | func +2.6 ps at SS in sign-off, shift +2,754.2 ps, met at TT and FF (run 30 before the ECO: −51.3 ps) | runs/30, 31, 32 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
-| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | left by the ECO's full reroute after its hold repair had read +10.0 ps on the guides; a repair by flavour swap stopped in OpenSTA after its first swap (−14.5 to −5.9 ps); 25 ps more hold at the tiles' inputs in the ECO added 982 hold buffers (2,274 against 1,292) and its reroute did not converge (runs/34) |
+| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | the ECO's hold repair read the lane registers' launch clock 26.6 ps late, on parasitics that a clock net kept from before the ECO split its leaf, and left these paths alone; SLVT on the two tiles' clock delay buffers takes −14.5 to −10.2 ps without a route (trial); 25 ps more hold at the tiles' inputs added 982 hold buffers and the reroute did not converge |
 | top slew | open | 69 pins at SS in sign-off (14 at TT, 13 at FF), worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31, 32 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate |
 | top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
 | `STATUS.TABLE_EMPTY` | open (layout) | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it | runs/33, 34 | the routed top predates the mend; the ECO adds it as three gates, proved by sign-off's equivalence item on the routed database (6 of 6; 5 of 6 without the patch, on `busy` and `status_table_empty`), and the ECO's reroute with it is the next run |
