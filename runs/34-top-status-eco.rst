@@ -34,7 +34,11 @@ the committed RTL's synthesis::
 
 The stamp of the layout's synthesis hashes the copy under the RTL's own
 names, so it matched run 29's stamp and nothing before the ECO was built
-again.
+again. On a copy of the tree whose ``empty`` term had lost its
+``wait_empty`` factor, the step that takes the patch out stopped the build::
+
+   1 out of 1 hunk FAILED -- saving rejects to file rtl/tess_table.sv.rej
+   tess_top: flow/tess_top/table_status.patch does not come out of the RTL
 
 The ECO with its margins
 ------------------------
