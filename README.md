@@ -35,8 +35,9 @@ which sign-off's equivalence check proves against the committed RTL on the
 routed database (run 34). The first ECO run with the patch also held the
 tiles' inputs to 25 ps more hold, and its reroute did not converge (4,946
 markers after six iterations), so that margin is taken out again. Until the
-ECO is run again, sign-off's equivalence, RTL and gate-level items fail on
-the routed top of record (`signoff/pending`).
+ECO is run again, sign-off's equivalence item fails on the routed top of
+record, and its RTL and gate-level items are expected to (not run; see
+`signoff/pending`).
 
 The RTL is frozen at commit d4b16c9, with the later changes that
 `doc/design_review.rst` gives their reasons for (R9, R13, R3 in commits
