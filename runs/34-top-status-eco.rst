@@ -122,7 +122,10 @@ split, wire to the moved register included. Its buffer and the delay chain
 after it read 26.6 ps late, so the hold repair saw the lane registers launch
 late and left their paths into ``u_tile_9`` and ``u_tile_11`` alone. Hold
 would be repaired on true figures if the nets that the stage changes lose
-their stale parasitics before the repair.
+their stale parasitics before the repair. A re-estimate of that one net
+(``est::estimate_parasitic_net`` on placement parasitics,
+``scripts/trials/eco_stale_net.tcl``) left its buffer at 246.3 ps, so the
+way to drop them is still to be found.
 
 The tiles' inputs have setup to spare (+141.8 ps into ``u_tile_9``, +153.6 ps
 into ``u_tile_11`` at SS). ``scripts/trials/tile_clock_swap.tcl`` swapped the
