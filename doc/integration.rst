@@ -414,7 +414,7 @@ ones that matter at the block's boundary are first.
      - The routed top predates the table status mend of 9226fe3, so its
        ``STATUS.TABLE_EMPTY`` can read 1 for one cycle while the table's last
        word is read into the next-word register. The ECO adds the mend as a
-       patch, which is not yet routed.
+       patch, which is routed (runs/34) but not yet signed off.
      - runs/33, runs/34
    * - ``tess_top:lvs``, ``tess_top:routing``
      - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6

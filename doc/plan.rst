@@ -642,7 +642,7 @@ inverted output of the table's read register, and ``table_holds_word`` is
 ORed with that register. Sign-off's equivalence check proves the final
 netlist against a synthesis of the committed RTL (``make synth-top-rtl``),
 which the patched netlist passes on run 30's routed database (runs/34). The
-ECO with the patch has not yet been routed.
+ECO with the patch is routed (runs/34) but not yet signed off.
 
 Slew is repaired to 80% of the limit, because run 31's reroute left 69 pins
 up to 30% over it that the repair had read as met. The moved reset

@@ -1,5 +1,5 @@
-Run 34: the table status mend as an ECO patch, and an ECO reroute that did not converge
-=======================================================================================
+Run 34: the table status mend as an ECO patch, and the ECO's reroutes
+=====================================================================
 
 The table status mend of 9226fe3 (the read in flight counted in
 ``TABLE_EMPTY`` and ``BUSY``) changes two terms of the top's RTL. Since run
@@ -88,10 +88,41 @@ near a tile. The global route closed without overflow in all three, so the
 difference shows only in the detailed route. 8c60e4a takes the tile margin
 out and keeps the slew margin.
 
-No database was saved after the reroute began, so the run has no layout
-picture. A second run of the stage with the committed flow (8c60e4a) was started at
-once; it had not finished its reroute when the session's work was landed,
-and its figures are the next run's.
+No database was saved from that reroute.
+
+The ECO again, without the tile margin
+--------------------------------------
+
+The stage ran again at 8c60e4a from the same ``5_2_route`` database, alone
+on the machine: 1,292 hold buffers, 461 + 100 slew buffers, 99,078
+instances. Its reroute took 1 h 19 min over 56 iterations (peak 22.7 GB) and
+converged as run 31's did, to the same three markers, one via stack of
+``record[401]`` at x 514.3, y 158.1 um inside ``u_tile_13``'s M4 to M6
+obstructions::
+
+   iteration     0       1       2       3      4    5    6   7 ... 55
+   violations    36,076  11,651  11,717  1,737  413  138  67  20 ...  3
+
+The stage's extraction of the rerouted top, at SS and FF::
+
+   eco, extracted, func: setup WNS -25.2 ps, TNS -47.6 ps, hold WNS -15.3 ps
+   eco, extracted: 18 slew and 0 capacitance violators
+
+=========================  ====================  ====================
+after the reroute          run 31                run 34
+=========================  ====================  ====================
+func setup at SS           −74.8 ps, 303 ends    −25.2 ps, 5 ends
+hold at FF                 −14.5 ps, 9 ends      −15.3 ps, 17 ends
+slew misses at SS          69                    18
+router markers             3 (``record[401]``)   3 (``record[401]``)
+=========================  ====================  ====================
+
+The reset register's scan buffer took the 297 setup endpoints of run 31
+away; the five left are ``u_setup`` word registers and two dispatch lane
+registers. The hold misses are again lane and broadcast paths into
+``u_tile_9`` and ``u_tile_11``, and one into ``u_tile_1``. The slew misses
+left are wire-buffer inputs and dispatch lane registers' SE pins (worst
+360.5 ps against 320).
 
 Where the hold into the tiles goes
 ----------------------------------
@@ -137,12 +168,20 @@ stayed at +5.1 ps.
 What is left
 ------------
 
-The routed top of record is still run 31's, without the mend: sign-off's
-equivalence item fails on it against the committed RTL (shown above on the
-database before its ECO), and the ``rtl`` and ``gatesim`` items are
-expected to fail on the same two registers and on the new ``STATUS`` check of
-``test=axi`` (not run). The hold misses into ``u_tile_9`` and ``u_tile_11``
-have no repair that the reroute leaves in place. ``BUSY`` has a second term
-for the same word, but no bench case shows ``BUSY`` clear without it, because
-the dispatcher's own term is set whenever the table's read is in flight
+Sign-off's equivalence item passes on the rerouted ECO database (6 of 6,
+``signoff run --only equiv`` with that database as the final one), so the
+routed netlist carries the mend. The ``rtl`` item was running on it when the
+session's work was landed. The swap stage, fill, final stage, GDS and views
+of this database were still being built, and no whole sign-off run has read
+it, so the routed top of record is still run 31's (runs/32), without the
+mend: sign-off's equivalence item fails on that one, and its ``rtl`` and
+``gatesim`` items are expected to fail (not run).
+
+The three markers of ``record[401]`` came back at the same place after both
+full reroutes, so they want a scripted repair of that wire on the routed
+database rather than another reroute. The hold misses into ``u_tile_9``
+and ``u_tile_11`` remain until the stage's hold repair reads the split clock
+nets without their stale parasitics. ``BUSY`` has a second term for the same
+word, but no bench case shows ``BUSY`` clear without it, because the
+dispatcher's own term is set whenever the table's read is in flight
 (runs/33).

@@ -72,11 +72,10 @@ Run 32: run 31's final database, whole sign-off run (SIGNOFF OPEN); WNS is
 func setup at SS, hold the worst over the three corners (FF); DRC is the
 sign-off routing item's marker count.
 Run 33: the top bench alone, on the RTL of 9226fe3, with no layout.
-Run 34: the ECO with the table status patch and 25 ps more hold at the
-tiles' inputs, stopped in its reroute; WNS, TNS and hold are the stage's own
-figures after its repairs, on the routed extraction and the repair's
-estimates (func setup, flow hold), and DRC is the reroute's count after six
-iterations.
+Run 34: the ECO with the table status patch, its second run (without the
+25 ps at the tiles' inputs that stopped the first reroute at 4,946 markers);
+WNS, TNS and hold are the stage's extraction after its reroute in func mode
+(hold at FF), and DRC is the reroute's marker count.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -116,6 +115,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
                  final
 32    top        sign-off        +2.6        0              −14.5     —          3      —               ``32-top-signoff.rst``
 33    top        bench           —           —              —         —          —      —               ``33-top-bench-status-sweep.rst``
-34    top        ECO reroute,    +0.8        0              +10.0     0          4,946  —               ``34-top-status-eco.rst``
-                 stopped
+34    top        ECO, patch      −25.2       −47.6          −15.3     0          3      —               ``34-top-status-eco.rst``
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
