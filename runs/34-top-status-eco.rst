@@ -165,17 +165,32 @@ final database, which needs no route: hold into ``u_tile_11`` went from
 −14.5 to −10.2 ps and into ``u_tile_9`` from −9.7 to −5.6 ps, and setup
 stayed at +5.1 ps.
 
+The swap stage
+--------------
+
+On the rerouted database the swap stage read +5.2 ps at SS with 16 swaps,
+but two of them changed the cell's drive strength as well as its flavour
+(``u_setup/_4979_`` INVx2 to INVx3, ``u_setup/_5130_`` AND3x1 to AND3x2), and
+the session that applies the list stopped on the first::
+
+   ERROR: INVx3_ASAP7_75t_L has another footprint than INVx2_ASAP7_75t_SL
+
+A second try with ``repair_timing -match_cell_footprint`` made the same 16
+swaps, the two size changes among them, and stopped the same way: the kit's
+Liberty gives every size of a cell one footprint, so the option allows them.
+The option was not kept. The swap stage must keep only the swaps that leave
+a cell's size, which is still to be written, so this database has no swap
+stage, final stage, GDS or views yet.
+
 What is left
 ------------
 
-Sign-off's equivalence item passes on the rerouted ECO database (6 of 6,
-``signoff run --only equiv`` with that database as the final one), so the
-routed netlist carries the mend. The ``rtl`` item was running on it when the
-session's work was landed. The swap stage, fill, final stage, GDS and views
-of this database were still being built, and no whole sign-off run has read
-it, so the routed top of record is still run 31's (runs/32), without the
-mend: sign-off's equivalence item fails on that one, and its ``rtl`` and
-``gatesim`` items are expected to fail (not run).
+Sign-off's equivalence and RTL items pass on the rerouted ECO database
+(``signoff run --only equiv,rtl`` with that database as the final one: 6 of
+6 and 7 of 7), so the routed netlist carries the mend. No whole sign-off run
+has read it, so the routed top of record is still run 31's (runs/32),
+without the mend: sign-off's equivalence item fails on that one, and its
+``rtl`` and ``gatesim`` items are expected to fail (not run).
 
 The three markers of ``record[401]`` came back at the same place after both
 full reroutes, so they want a scripted repair of that wire on the routed

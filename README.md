@@ -38,8 +38,10 @@ markers after six iterations), so that margin is taken out again. The second
 run converged in 1 h 19 min to the same three markers of `record[401]`, and
 its extraction reads func setup −25.2 ps at five endpoints (run 31: −74.8 ps
 at 303), hold −15.3 ps and 18 slew misses (run 31: 69). Sign-off's
-equivalence item passes on that database. Its swap stage, final stage and
-whole sign-off run are the next work, and until then the routed top of
+equivalence and RTL items pass on that database. Its swap stage chose two
+size changes among its flavour swaps, which a routed cell can't take, so
+the stage must be limited to same-size swaps before the final stage and a
+whole sign-off run, and until then the routed top of
 record is run 31's, on which the equivalence item fails and the RTL and
 gate-level items are expected to (not run; see `signoff/pending`).
 
@@ -66,7 +68,7 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | the ECO's hold repair read the lane registers' launch clock 26.6 ps late, on parasitics that a clock net kept from before the ECO split its leaf, and left these paths alone; SLVT on the two tiles' clock delay buffers takes −14.5 to −10.2 ps without a route (trial); 25 ps more hold at the tiles' inputs added 982 hold buffers and the reroute did not converge |
 | top slew | open | 69 pins at SS in sign-off (14 at TT, 13 at FF), worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31, 32, 34 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate; the ECO of run 34 repairs slew to 80% of the limit and gives the scan successor its own buffer, and its extraction reads 18 misses (not signed off) |
 | top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
-| `STATUS.TABLE_EMPTY` | open (layout) | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it | runs/33, 34 | the routed top predates the mend; the ECO adds it as three gates, proved by sign-off's equivalence item on the routed database (6 of 6; 5 of 6 without the patch, on `busy` and `status_table_empty`), and on the rerouted ECO database of run 34 (6 of 6); that database is not yet signed off |
+| `STATUS.TABLE_EMPTY` | open (layout) | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it | runs/33, 34 | the routed top predates the mend; the ECO adds it as three gates, proved by sign-off's equivalence item on the routed database (6 of 6; 5 of 6 without the patch, on `busy` and `status_table_empty`), and on the rerouted ECO database of run 34 (6 of 6, and the RTL item 7 of 7); that database is not yet signed off |
 | top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 31's final database | runs/31 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
