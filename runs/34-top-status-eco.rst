@@ -88,10 +88,15 @@ near a tile. The global route closed without overflow in all three, so the
 difference shows only in the detailed route. 8c60e4a takes the tile margin
 out and keeps the slew margin.
 
-No database was saved from that reroute.
+No database was saved from that reroute, so it has no picture.
 
 The ECO again, without the tile margin
 --------------------------------------
+
+.. image:: 34-top-status-eco.png
+
+The picture is the rerouted ECO database (``5_2_eco.odb``) of the run below,
+drawn by ``flow/image.tcl`` and ``flow/image.py`` as the final stage's is.
 
 The stage ran again at 8c60e4a from the same ``5_2_route`` database, alone
 on the machine: 1,292 hold buffers, 461 + 100 slew buffers, 99,078
