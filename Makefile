@@ -158,18 +158,25 @@ $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_
 		$(2) ECO_SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
 	@rm -f $(BUILD)/$(1)/results/5_2_route.spef
 
-# Threshold-voltage swaps on the ECO's routed database, which need no route (flow/tess_top/eco_vt.tcl)
-# with the ECO database's extraction, which runs in a session of its own
+# Wire repair on the ECO's routed database (flow/tess_top/eco_wire.tcl): new guides and a route for the nets that
+# the ECO's reroute left with router markers, every other wire in place
+$(BUILD)/$(1)/stamps/5_2_wire: FORCE
+	$$(call stamp,$$@,flow/$(1)/eco_wire.tcl $(LATE_SCRIPTS))
+$(BUILD)/$(1)/db/5_2_wire.odb: $(BUILD)/$(1)/stamps/5_2_wire $(BUILD)/$(1)/db/5_2_eco.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_wire.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,$$@,5_2_wire,$(2),$(4))
+
+# Threshold-voltage swaps on the repaired database, which need no route (flow/tess_top/eco_vt.tcl)
+# with that database's extraction, which runs in a session of its own
 $(BUILD)/$(1)/stamps/5_2_vt: FORCE
 	$$(call stamp,$$@,flow/$(1)/eco_vt.tcl flow/$(1)/eco_vt_apply.tcl flow/$(1)/eco_extract.tcl $(LATE_SCRIPTS) \
 		constraints/$(1).func.sdc constraints/tess_common.sdc)
-$(BUILD)/$(1)/db/5_2_vt.odb: $(BUILD)/$(1)/stamps/5_2_vt $(BUILD)/$(1)/db/5_2_eco.odb
-	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,,5_2_vt_extract,\
-		SPEF=$(BUILD)/$(1)/results/5_2_eco.spef,$(4))
-	$$(call run_stage,$(1),flow/$(1)/eco_vt.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,,5_2_vt,\
-		$(2) ECO_VT_SPEF=$(BUILD)/$(1)/results/5_2_eco.spef ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
-	@rm -f $(BUILD)/$(1)/results/5_2_eco.spef
-	$$(call run_stage,$(1),flow/$(1)/eco_vt_apply.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,$$@,5_2_vt_apply,\
+$(BUILD)/$(1)/db/5_2_vt.odb: $(BUILD)/$(1)/stamps/5_2_vt $(BUILD)/$(1)/db/5_2_wire.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,,5_2_vt_extract,\
+		SPEF=$(BUILD)/$(1)/results/5_2_wire.spef,$(4))
+	$$(call run_stage,$(1),flow/$(1)/eco_vt.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,,5_2_vt,\
+		$(2) ECO_VT_SPEF=$(BUILD)/$(1)/results/5_2_wire.spef ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
+	@rm -f $(BUILD)/$(1)/results/5_2_wire.spef
+	$$(call run_stage,$(1),flow/$(1)/eco_vt_apply.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,$$@,5_2_vt_apply,\
 		ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
 endif
 
