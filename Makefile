@@ -127,9 +127,12 @@ level_trim_scripts = $(call level_clock_scripts,$(1))
 ECO := 1
 eco_level = $(and $(filter 1,$(ECO)),$(wildcard flow/$(1)/eco.tcl))
 routed_db = $(BUILD)/$(1)/db/$(if $(call eco_level,$(1)),5_2_vt,5_2_route).odb
+# The top's stamps hash its layout copy of the SDC (TOP_LAYOUT_RTL below)
+layout_copy = $(if $(filter tess_top,$(1)),$(TOP_LAYOUT_RTL))
+layout_copy_target = $(if $(filter tess_top,$(1)),top-layout-copy)
 define late_stages
-$(BUILD)/$(1)/stamps/4_cts: FORCE
-	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc)
+$(BUILD)/$(1)/stamps/4_cts: FORCE $(call layout_copy_target,$(1))
+	$$(call stamp,$$@,flow/cts.tcl $(call level_clock_scripts,$(1)) $(LATE_SCRIPTS) constraints/$(1).func.sdc constraints/tess_common.sdc,,$(call layout_copy,$(1)))
 $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.odb
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2),$(4))
 
@@ -146,11 +149,11 @@ $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/
 # A level's timing ECO on the routed database, where it has one (flow/tess_top/eco.tcl), with the routed database's
 # extraction, which runs in a session of its own
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
-$(BUILD)/$(1)/stamps/5_2_eco: FORCE
+$(BUILD)/$(1)/stamps/5_2_eco: FORCE $(call layout_copy_target,$(1))
 	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_place.tcl \
 		flow/$(1)/eco_patch.tcl) \
 		$(call level_clock_scripts,$(1)) flow/clone.tcl $(LATE_SCRIPTS) \
-		constraints/$(1).func.sdc constraints/tess_common.sdc)
+		constraints/$(1).func.sdc constraints/tess_common.sdc,,$(call layout_copy,$(1)))
 $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_route.odb
 	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_route.odb,,5_2_eco_extract,\
 		SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
@@ -165,18 +168,30 @@ $(BUILD)/$(1)/stamps/5_2_wire: FORCE
 $(BUILD)/$(1)/db/5_2_wire.odb: $(BUILD)/$(1)/stamps/5_2_wire $(BUILD)/$(1)/db/5_2_eco.odb
 	$$(call run_stage,$(1),flow/$(1)/eco_wire.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,$$@,5_2_wire,$(2),$(4))
 
+# Slew repair on the repaired database (flow/tess_top/eco_slew.tcl): a buffer on each net whose extracted wire leaves
+# a pin over the slew limit, with that database's extraction, which runs in a session of its own
+$(BUILD)/$(1)/stamps/5_2_slew: FORCE $(call layout_copy_target,$(1))
+	$$(call stamp,$$@,flow/$(1)/eco_slew.tcl flow/$(1)/eco_extract.tcl $(LATE_SCRIPTS) \
+		constraints/$(1).func.sdc constraints/tess_common.sdc,,$(call layout_copy,$(1)))
+$(BUILD)/$(1)/db/5_2_slew.odb: $(BUILD)/$(1)/stamps/5_2_slew $(BUILD)/$(1)/db/5_2_wire.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,,5_2_slew_extract,\
+		SPEF=$(BUILD)/$(1)/results/5_2_wire.spef,$(4))
+	$$(call run_stage,$(1),flow/$(1)/eco_slew.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,$$@,5_2_slew,\
+		$(2) ECO_SLEW_SPEF=$(BUILD)/$(1)/results/5_2_wire.spef,$(4))
+	@rm -f $(BUILD)/$(1)/results/5_2_wire.spef
+
 # Threshold-voltage swaps on the repaired database, which need no route (flow/tess_top/eco_vt.tcl)
 # with that database's extraction, which runs in a session of its own
-$(BUILD)/$(1)/stamps/5_2_vt: FORCE
+$(BUILD)/$(1)/stamps/5_2_vt: FORCE $(call layout_copy_target,$(1))
 	$$(call stamp,$$@,flow/$(1)/eco_vt.tcl flow/$(1)/eco_vt_apply.tcl flow/$(1)/eco_extract.tcl $(LATE_SCRIPTS) \
-		constraints/$(1).func.sdc constraints/tess_common.sdc)
-$(BUILD)/$(1)/db/5_2_vt.odb: $(BUILD)/$(1)/stamps/5_2_vt $(BUILD)/$(1)/db/5_2_wire.odb
-	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,,5_2_vt_extract,\
-		SPEF=$(BUILD)/$(1)/results/5_2_wire.spef,$(4))
-	$$(call run_stage,$(1),flow/$(1)/eco_vt.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,,5_2_vt,\
-		$(2) ECO_VT_SPEF=$(BUILD)/$(1)/results/5_2_wire.spef ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
-	@rm -f $(BUILD)/$(1)/results/5_2_wire.spef
-	$$(call run_stage,$(1),flow/$(1)/eco_vt_apply.tcl,$(BUILD)/$(1)/db/5_2_wire.odb,$$@,5_2_vt_apply,\
+		constraints/$(1).func.sdc constraints/tess_common.sdc,,$(call layout_copy,$(1)))
+$(BUILD)/$(1)/db/5_2_vt.odb: $(BUILD)/$(1)/stamps/5_2_vt $(BUILD)/$(1)/db/5_2_slew.odb
+	$$(call run_stage,$(1),flow/$(1)/eco_extract.tcl,$(BUILD)/$(1)/db/5_2_slew.odb,,5_2_vt_extract,\
+		SPEF=$(BUILD)/$(1)/results/5_2_slew.spef,$(4))
+	$$(call run_stage,$(1),flow/$(1)/eco_vt.tcl,$(BUILD)/$(1)/db/5_2_slew.odb,,5_2_vt,\
+		$(2) ECO_VT_SPEF=$(BUILD)/$(1)/results/5_2_slew.spef ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
+	@rm -f $(BUILD)/$(1)/results/5_2_slew.spef
+	$$(call run_stage,$(1),flow/$(1)/eco_vt_apply.tcl,$(BUILD)/$(1)/db/5_2_slew.odb,$$@,5_2_vt_apply,\
 		ECO_VT_SWAPS=$(BUILD)/$(1)/reports/5_2_vt_swaps.txt,$(4))
 endif
 
@@ -220,21 +235,32 @@ update-views: $(TILE_BUILT_VIEWS)
 # The layout is synthesised from the RTL without the table status mend (flow/tess_top/table_status.patch), which the
 # ECO stage adds as gates (flow/tess_top/eco_patch.tcl), so that the mend needed no new placement. Sign-off proves the
 # final netlist against a synthesis of the RTL as committed (TOP_RTL below).
+# The layout's stamps hash the top's SDC with flow/tess_top/rst_n_comment.patch taken out as well: that patch
+# changes comment lines alone, which no stage acts on, and the step below stops if it changes any other line.
 TOP_RESULTS := $(TOP)/results/asap7/tess_top/base
 TOP_LAYOUT_RTL := $(TOP)/layout_rtl
-TOP_LAYOUT_PATCHES := flow/tess_top/table_status.patch
+TOP_LAYOUT_PATCHES := flow/tess_top/table_status.patch flow/tess_top/rst_n_comment.patch
+TOP_COMMENT_PATCHES := flow/tess_top/rst_n_comment.patch
+TOP_LAYOUT_FILES = $(TOP_SOURCES) constraints/tess_top.func.sdc
 TOP_SYNTH_INPUTS := $(TILE_VIEWS) flow/tess_top/config.mk flow/synth_units.tcl constraints/tess_top.func.sdc constraints/tess_common.sdc
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tess_top/config.mk WORK_HOME=$(TOP) \
 	SOURCES='$(abspath $(addprefix $(TOP_LAYOUT_RTL)/,$(TOP_SOURCES)))' \
 	TILE_VIEWS='$(abspath views)' TILE_GDS='$(abspath $(TILE)/results/6_final.gds)'
 
-# Take the mends out of a copy of the RTL, replacing the copy only when its content changes
-$(TOP)/stamps/1_synth: FORCE
-	@rm -rf $(TOP_LAYOUT_RTL).$$PPID && mkdir -p $(TOP_LAYOUT_RTL).$$PPID && cp --parents $(TOP_SOURCES) $(TOP_LAYOUT_RTL).$$PPID/
+# Take the mends out of a copy of the RTL and the SDC, replacing the copy only when its content changes
+# Every stamp of the top's layout waits for it, since each hashes the copy's SDC.
+.PHONY: top-layout-copy
+top-layout-copy:
+	@for patch in $(TOP_COMMENT_PATCHES); do \
+		if grep -v '^+++ \|^--- ' $$patch | grep -q '^[-+][[:space:]]*[^#[:space:]]'; then \
+			echo "tess_top: $$patch changes a line that is not a comment"; exit 1; fi; done
+	@rm -rf $(TOP_LAYOUT_RTL).$$PPID && mkdir -p $(TOP_LAYOUT_RTL).$$PPID && cp --parents $(TOP_LAYOUT_FILES) $(TOP_LAYOUT_RTL).$$PPID/
 	@for patch in $(TOP_LAYOUT_PATCHES); do patch -s -R -p1 -d $(TOP_LAYOUT_RTL).$$PPID < $$patch \
 		|| { echo "tess_top: $$patch does not come out of the RTL"; exit 1; }; done
 	@if diff -rq $(TOP_LAYOUT_RTL).$$PPID $(TOP_LAYOUT_RTL) >/dev/null 2>&1; then rm -rf $(TOP_LAYOUT_RTL).$$PPID; \
 		else rm -rf $(TOP_LAYOUT_RTL) && mv $(TOP_LAYOUT_RTL).$$PPID $(TOP_LAYOUT_RTL); fi
+
+$(TOP)/stamps/1_synth: FORCE top-layout-copy
 	$(call stamp,$@,$(TOP_SOURCES) $(TOP_SYNTH_INPUTS),$(DONT_USE),$(TOP_LAYOUT_RTL))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP)/stamps/1_synth
@@ -267,8 +293,8 @@ synth-top-rtl: $(TOP_RTL_RESULTS)/1_2_yosys.v
 # Top stages
 TOP_LIBERTY = BLOCK_LIBERTY_SS=views/tess_tile_slow.lib BLOCK_LIBERTY_FF=views/tess_tile_fast.lib
 
-$(TOP)/stamps/2_1_floorplan: FORCE
-	$(call stamp,$@,flow/tess_top/floorplan.tcl $(STAGE_SCRIPTS) constraints/tess_top.func.sdc constraints/tess_common.sdc)
+$(TOP)/stamps/2_1_floorplan: FORCE top-layout-copy
+	$(call stamp,$@,flow/tess_top/floorplan.tcl $(STAGE_SCRIPTS) constraints/tess_top.func.sdc constraints/tess_common.sdc,,$(TOP_LAYOUT_RTL))
 $(TOP)/db/2_1_floorplan.odb: $(TOP)/stamps/2_1_floorplan $(TOP_RESULTS)/1_synth.odb
 	$(call run_stage,tess_top,flow/tess_top/floorplan.tcl,$(TOP_RESULTS)/1_synth.odb,$@,2_1_floorplan,$(TOP_LIBERTY))
 

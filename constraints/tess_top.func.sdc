@@ -43,8 +43,8 @@ set_output_delay {*}$core -min 0 $wave_outputs
 
 # Core reset
 # rst_n gates patch_ready and wave_valid after their port registers, so it shares the 300 ps that uncertainty and the
-# 610 ps link budget leave. A third of it is given to the outside, the rest to the wire from the north pin to the
-# south edge and the gate.
+# 610 ps link budget leave. A third of it is given to the outside, the rest to the wire from the pin at the south
+# centre to the gate.
 set_input_delay {*}$core -max 100 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
