@@ -76,6 +76,10 @@ Run 34: the ECO with the table status patch, its second run (without the
 25 ps at the tiles' inputs that stopped the first reroute at 4,946 markers);
 WNS, TNS and hold are the stage's extraction after its reroute in func mode
 (hold at FF), and DRC is the reroute's marker count.
+Run 35: run 34's ECO database after the wire repair, the slew repair and the
+swap stage, whole sign-off run (SIGNOFF OPEN: mutants and the drop); WNS is
+func setup at SS, hold the worst over the three corners (FF); DRC is the
+sign-off routing item's marker count.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -116,4 +120,5 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 32    top        sign-off        +2.6        0              −14.5     —          3      —               ``32-top-signoff.rst``
 33    top        bench           —           —              —         —          —      —               ``33-top-bench-status-sweep.rst``
 34    top        ECO, patch      −25.2       −47.6          −15.3     0          3      —               ``34-top-status-eco.rst``
+35    top        sign-off        +2.6        0              +1.3      —          0      10,755 cells    ``35-top-wire-slew-vt.rst``
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================

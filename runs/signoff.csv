@@ -42,15 +42,15 @@ tess_top,bench_staging_conflict_factor16_full_waves_per_16_cycles,16
 tess_top,bench_staging_conflict_full_waves_per_16_cycles,15.47
 tess_top,bench_sustained_from_ns,511.679
 tess_top,bench_sustained_to_ns,3782.49
-tess_top,cell_area_um2,10715
+tess_top,cell_area_um2,10755
 tess_top,core_area_um2,298972
 tess_top,die_area_um2,303846
 tess_top,excepted_endpoints,0
 tess_top,exceptions,2
-tess_top,hold_slack_ns,-0.014535
+tess_top,hold_slack_ns,0.001311
 tess_top,period_ns,0.938
-tess_top,power_mw,335.228
-tess_top,setup_slack_ns,0.002568
-tess_top,synth_cells,40397
+tess_top,power_mw,335.288
+tess_top,setup_slack_ns,0.002581
+tess_top,synth_cells,40401
 tess_top,timed_endpoints,74314
-tess_top,wire_length_um,2.23382e+06
+tess_top,wire_length_um,2.23009e+06
