@@ -53,7 +53,10 @@ is closed when its test or run passed. An open row names its key in
        read through 3:1 multiplexers under registered head pointers.
        ``wave_ready`` is registered beside its pin, and the register chooses
        the head in each bit's last gates.
-     - Open (``review-R3``, ``top-placed-wns``). The ``wave_ready`` paths
+     - Closed by the whole sign-off run of runs/35: ``wave_ready`` into
+       ``link_ready`` meets setup by 2.6 ps at SS, ``link_ready`` into the
+       queue by 49.5 ps, and the link's outputs by 26.0 ps. The placed top's
+       figures stay under ``top-placed-wns``. The ``wave_ready`` paths
        to the head pointer's copies miss by 197.8 ps at placement, at the
        slow corner (runs/12). The routed top's sign-off run does not report
        these paths apart from the rest of ``tess_top:slack`` (runs/19). The
@@ -110,8 +113,7 @@ is closed when its test or run passed. An open row names its key in
        offset, the global-route stage's guides read ``wave_data`` +26.8 ps
        and ``wave_ready`` +26.6 ps, and the routed database's extraction
        ``link_ready``'s input +41.9 ps and output +37.4 ps, so the ECO
-       added no clock delay. The row stays open until the routed top's
-       sign-off run reads it.
+       added no clock delay.
    * - R4
      - With a balanced tree the tile's record registers launch with the
        staging SRAM clock, and 2,048 staging pins and 512 table write pins
@@ -120,8 +122,12 @@ is closed when its test or run passed. An open row names its key in
      - The SRAM clocks are tapped about 50 ps ahead of their drivers. The
        tile's ``out_record`` has a minimum output delay, so that any further
        hold fix sits inside the tile.
-     - Open (``tess_top:slack``, ``flat-timing``). The tile's SDC has the
-       minimum output delay, and the tile meets it (runs/10). In the routed
+     - Closed in sign-off, open in flat timing (``flat-timing``). The whole
+       sign-off run of runs/35 meets hold at FF by 1.3 ps, the SRAMs' pins
+       by 10.7 ps (an estimate on their typical-only view); timed flat, the
+       paths into ``u_tile_10``'s first stage miss by 10.3 ps. The tile's
+       SDC has the minimum output delay, and the tile meets it (runs/10). In
+       the routed
        top the frame's SRAM clocks arrive 60 to 101 ps ahead of the
        registers' mean of 639.1 ps, against the 50 ps aimed at (runs/18).
        The top misses hold at the fast corner by up to 129.9 ps on 400
@@ -218,9 +224,10 @@ is closed when its test or run passed. An open row names its key in
      - Each copy in ``tess_reset`` carries ``keep``, so that synthesis keeps
        one flop per column and region, and placement puts each beside its
        column.
-     - Open until the rebuilt top's sign-off run. ``tess_top_tb`` runs
-       ``test=reset_core`` and ``test=reset_both`` and the four-state run
-       cover the copies on RTL.
+     - Closed. ``tess_top_tb`` runs ``test=reset_core`` and
+       ``test=reset_both`` and the four-state run cover the copies on RTL,
+       and the whole sign-off run of the rebuilt top (runs/35) meets setup
+       and hold at every corner in both modes.
    * - R14
      - While patches enter on consecutive cycles the table is written at
        every edge, and the read that refills the next-word register waited
@@ -233,12 +240,13 @@ is closed when its test or run passed. An open row names its key in
      - The read has the port as the next-word register empties. A word that
        arrives in its cycle waits in one of three write wait registers and is
        written in a later cycle.
-     - Open until the rebuilt top's sign-off run. ``tess_top_tb`` runs
-       ``test=workload`` (a burst of 72 factor-16 patches into the idle
-       block, each first wave held to its bound, 16-cycle windows),
-       ``test=full`` (refill figures) and ``test=back_to_back`` (bursts of
-       factors 4 to 16) fail on the RTL before the fix and pass after it
-       (runs/29).
+     - Closed. ``tess_top_tb`` runs ``test=workload`` (a burst of 72
+       factor-16 patches into the idle block, each first wave held to its
+       bound, 16-cycle windows), ``test=full`` (refill figures) and
+       ``test=back_to_back`` (bursts of factors 4 to 16) fail on the RTL
+       before the fix and pass after it (runs/29), and pass in the bench
+       item of the rebuilt top's whole sign-off run (runs/35, 16 of 16), whose
+       gate-level item (24 of 24) runs them on the final netlist.
 
 Trace of R9
 -----------

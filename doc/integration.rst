@@ -14,11 +14,10 @@ block. The protocol at every port and the register map are specified in
 
 The block is not signed off. The tile gives SIGNOFF PASS (runs/10, and on
 each rebuild since, last in runs/29). The top is routed to GDS with an ECO
-stage and a flavour-swap stage after routing (runs/31), and its whole
-sign-off run gives SIGNOFF OPEN (runs/32). Its open items at
-the boundary are hold at FF into two tiles, slew, and one router via inside a
-tile's obstruction that shorts a record net to the tile's VDD, and the
-static VSS drop (below). Each figure below
+stage, a wire repair, a slew repair and a flavour-swap stage after routing
+(runs/34, runs/35), and its whole sign-off run gives SIGNOFF OPEN (runs/35):
+timing, slew, LVS and routing pass, and the static VSS drop (an estimate) and
+the mutant draw stay open (below). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 
@@ -29,7 +28,7 @@ The signal pins stand on the die edge, on M5 at the north and south edges
 and on M4 at the west and east edges. Each is 0.024 um wide and reaches
 0.192 um into the die. North and south pins are listed from west to east,
 west and east pins from south to north. Positions are pin centres along the
-edge, from ``flow/tess_top/floorplan.tcl``. The routed top of runs/31 and
+edge, from ``flow/tess_top/floorplan.tcl``. The routed top of runs/35 and
 the views in ``views/`` have these pins.
 
 .. list-table::
@@ -374,8 +373,8 @@ the run record.
      - ``build/tess_top/results/6_final.gds``
      - ``make gds-top``, with the tiles merged.
 
-The views in ``views/`` were written from run 31's final database and its
-SPEF (runs/31, which gives the sizes and sums of the GDS, SPEF and netlist),
+The views in ``views/`` were written from run 35's final database and its
+SPEF (runs/35, which gives the sizes and sums of the GDS, SPEF and netlist),
 and sign-off's rebuilt item holds them equal to the ones that ``make
 views-top`` writes.
 
@@ -383,7 +382,7 @@ views-top`` writes.
 platform's technology LEF. It fails when a port of the netlist has no pin, a
 pin has no port or the wrong direction, a signal pin lies off M2 to M7,
 ``VDD`` or ``VSS`` has no shape on M9, or a layer from M1 to M7 is not
-blocked over the whole block. On run 31's views it passed with 2,249 signal
+blocked over the whole block. On run 35's views it passed with 2,249 signal
 pins and 32 shapes each for ``VDD`` and ``VSS``, and ``make
 check-views-top-bad`` failed it on each of seven bad copies of the placed
 database's views, in an earlier run.
@@ -404,64 +403,42 @@ ones that matter at the block's boundary are first.
    * - key
      - what is open
      - run
-   * - ``tess_top:slack``
-     - Routed top after the ECO and the swap stage: setup meets at every
-       corner (func +2.6 ps at SS in sign-off); hold −14.5 ps at FF on nine
-       endpoints, dispatch lane and broadcast registers into ``u_tile_9``
-       and ``u_tile_11``.
-     - runs/32
-   * - ``tess_top:equiv``, ``tess_top:rtl``, ``tess_top:gatesim``
-     - The routed top predates the table status mend of 9226fe3, so its
-       ``STATUS.TABLE_EMPTY`` can read 1 for one cycle while the table's last
-       word is read into the next-word register. The ECO adds the mend as a
-       patch, which is routed (runs/34) but not yet signed off.
-     - runs/33, runs/34
-   * - ``tess_top:lvs``, ``tess_top:routing``
-     - One via stack of ``record[401]`` inside ``u_tile_13``'s M4 to M6
-       obstructions, left by the ECO's reroute, shorts that net to the tile's
-       ``VDD``.
-     - runs/31, runs/32
    * - ``tess_top:ir``
      - Static VSS drop 2.14% against 2.0% at the register tree's root buffer
        between the tile rows, an estimate (the SRAMs' typical-only view);
-       VDD passes.
-     - runs/32
-   * - ``tess_top:electrical``
-     - 69 pins miss the 320 ps slew limit at SS after the ECO (348 before),
-       none the capacitance limit.
-     - runs/32
+       VDD passes (1.32%).
+     - runs/32, runs/35
+   * - ``tess_top:mutants``
+     - The top's mutant draw catches 25 of 30 (83.3%, bar 85%). Four
+       survivors are shown out of reach by an exhaustive search of their
+       tile's triangles, and survivor 20 is reached only from rare power-up
+       states (README, Surviving mutants).
+     - runs/29, runs/35
    * - ``top-clock-trunk``
      - The register clock's insertion is about 0.82 ns at SS, set by the
        output queue along the south edge. The tree stage's own repair still
        reads placement arrivals without the route offsets.
      - runs/22, runs/23
    * - ``top-route-repair``
-     - The global route converges, and the stage repairs slew, setup twice
-       and hold. After the route the ECO repairs slew and hold on the
-       extracted parasitics, but the detoured nets that remain read as met
-       on the repair's own estimate.
-     - runs/22, runs/25
+     - The ECO's repair reads detoured nets as met on its estimate, so a slew
+       repair after it buffers the nets that miss on the extraction and
+       routes them alone; the ECO itself still routes the whole design again.
+     - runs/25, runs/35
    * - ``flat-timing``
-     - On run 31's final top, flat timing reads func setup −56.2 ps at SS,
-       with all 17 violators inside the tiles (worst ``broadcast[219]`` into
-       ``u_tile_15``), and hold −10.7 ps at FF (``lane_triangle[73]`` into
+     - On run 35's final top, flat timing reads func setup −67.9 ps at SS,
+       with all 16 violators inside the tiles (worst ``broadcast[219]`` into
+       ``u_tile_15``), and hold −10.3 ps at FF (``lane_triangle[73]`` into
        ``u_tile_10``), where the top's own timing through the tile's Liberty
-       view meets setup. Paths into the tiles read worse flat than through
+       view meets both. Paths into the tiles read worse flat than through
        the view, whose setup values are taken without an input slew.
-     - runs/25, runs/31
+     - runs/25, runs/35
    * - ``top-broadcast-clone``
      - The table word is buffered once a column, not cloned. A detoured
        column net took 914.8 ps in runs/18. In runs/23 the worst paths of
        flat timing do not pass through the column buffers.
      - runs/13, runs/23
-   * - ``review-R3``, ``top-placed-wns``
-     - ``wave_ready`` to the head-pointer copies, −197.8 ps at placement and
-       −262.5 ps routed (runs/25). Counted from the reports, the path needs about
-       325 ps against about 193 ps: the copies span the whole link, 345 um
-       from the pin, and the derates take about 85 ps. The queue now
-       registers ``wave_ready`` beside its pin, and the pin map above is the
-       narrower link of that design, routed in runs/30 and runs/31, where
-       ``link_ready``'s input reads +0.9 ps and its output +52.2 ps at SS on
-       the routed extraction before the ECO. The views in ``views/`` have this
-       pin map.
-     - runs/12, runs/23, runs/26, runs/31
+   * - ``top-placed-wns``
+     - The tree stage and the global-route stage read setup misses that the
+       later repairs take up; the whole sign-off run meets the ``wave_ready``
+       port by 2.6 ps and the link's outputs by 26.0 ps at SS (runs/35).
+     - runs/27, runs/28, runs/35

@@ -641,8 +641,7 @@ block (``flow/tess_top/eco_patch.tcl``): ``table_empty`` is ANDed with the
 inverted output of the table's read register, and ``table_holds_word`` is
 ORed with that register. Sign-off's equivalence check proves the final
 netlist against a synthesis of the committed RTL (``make synth-top-rtl``),
-which the patched netlist passes on run 30's routed database (runs/34). The
-ECO with the patch is routed (runs/34) but not yet signed off.
+which the patched netlist passes in the whole sign-off run of runs/35.
 
 Slew is repaired to 80% of the limit, because run 31's reroute left 69 pins
 up to 30% over it that the repair had read as met. The moved reset
@@ -652,13 +651,27 @@ that its hold buffers stand on that branch alone.
 Ahead of its full reroute the ECO blocks M6 over the 0.931 um strip along
 each tile's east edge that the tile abstract's M6 obstruction leaves open,
 since that strip leads nowhere and every earlier router marker lay in it
-(runs/30, runs/31). After the reroute a stage of its own
-(``flow/tess_top/eco_vt.tcl``) repairs setup in func mode by swapping cells
-between the kit's SLVT, LVT and RVT flavours only. A swap keeps the cell's
-footprint and pins, so nothing is routed again: in run 31 it took the
-rerouted top's func setup at SS from −74.8 to +5.1 ps with 19 swaps, where
-the hold buffers that the reset register's scan successor needs also stood
-ahead of its functional load.
+(runs/30, runs/31). Three stages follow on the rerouted database, none of
+which routes the design again:
+
+* A wire repair (``flow/tess_top/eco_wire.tcl``) gives ``record[401]``, whose
+  global-route guide crossed that strip on M6 and left a via stack inside
+  ``u_tile_13``, a guide down the wire buffer's own gcell column, and routes
+  that net alone with every other wire in place. It is written for run 34's
+  route and stops on any other guides.
+* A slew repair (``flow/tess_top/eco_slew.tcl``) puts one buffer halfway
+  between the driver and the pins that miss the slew limit on each net of
+  the extraction, legalizes the buffers with every other cell locked and
+  routes the changed nets alone: 14 buffers for 18 pins in runs/35.
+* A swap stage (``flow/tess_top/eco_vt.tcl``) swaps one cell at a time
+  between the kit's SLVT, LVT and RVT flavours of the same size and keeps a
+  swap only where it helps: faster data cells for setup, slower data cells,
+  a slower launching register or a clock buffer ahead of the capturing or
+  launching pin for hold, a faster driver for slew. A clock swap stays only
+  where neither corner's worst or total slack falls. A swap keeps the cell's
+  footprint and pins, so nothing is routed again: in runs/35 it took the
+  extracted func setup at SS from −24.6 to +5.7 ps and hold at FF from
+  −15.3 to +1.3 ps with 28 swaps.
 
 The SDC is read again once the tree exists, so that every port budget counts
 from the registers' mean arrival. Setup and hold are then repaired at the slow

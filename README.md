@@ -9,41 +9,32 @@ valid/ready link. The top holds the patch setup, a 64-patch table in two SRAMs,
 the dispatcher, 16 staging SRAMs, a three-entry output queue and an AXI4-Lite
 slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 
-![routed top, run 31](runs/31-top-eco-vt.png)
+![routed top, run 35](runs/35-top-wire-slew-vt.png)
 
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
 938 ps: first in run 10, and on each rebuild since, last in run 29 on the RTL
 of commit dc8a576 with the shift mode's constant at the scan flops' SE pins.
 
-The top was rebuilt from synthesis on the same RTL (run 29), routed (run 30)
-and repaired after routing (run 31): the ECO stage splits long clock leaves,
-moves the south reset register beside its loads, repairs slew, setup and hold
-and routes the whole design again, and a second stage swaps cells between the
-kit's flavours to repair setup without routing. Its whole sign-off run (run
-32) gives SIGNOFF OPEN. Every failing item is on `signoff/pending`: hold
-misses by 14.5 ps at FF into two tiles (nine endpoints), 69 pins miss the
-slew limit at SS, the static VSS drop reads 2.14% against 2.0% (an estimate),
-the mutant draw stays at 25 of 30, and LVS and the routing check find one
-short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`.
-Setup meets at every corner in both modes (+2.6 ps at SS), and the function
-checks, parasitics, the grid, power and the sampled DRC windows pass.
+The top was rebuilt from synthesis on the same RTL (run 29) and routed (run
+30). Its ECO stage on the routed database adds the table status mend of
+commit 9226fe3 as a patch of three gates, splits long clock leaves, moves the
+south reset register beside its loads, repairs slew, setup and hold and
+routes the whole design again (run 34). Three stages follow on the routed
+database, and none of them routes the design again: a wire repair gives
+`record[401]` a guide clear of `u_tile_13`'s obstructions and routes that net
+alone, a slew repair puts a buffer on each net whose extracted wire leaves a
+pin over the slew limit and routes those nets alone, and a swap stage swaps
+cells between the kit's flavours of one size to repair setup and hold (run
+35). The whole sign-off run of that top (run 35) gives SIGNOFF OPEN: 28
+items pass, setup, hold, slew, LVS and routing among them (func +2.6 ps setup
+at SS, +1.3 ps hold at FF), and two stay open on `signoff/pending`: the
+static VSS drop reads 2.14% against 2.0% (an estimate, at a cluster of clock
+buffers between the tile rows), and the mutant draw stays at 25 of 30 against
+a bar of 85%.
 
-That routed top predates the table status mend of commit 9226fe3
-(`STATUS.TABLE_EMPTY` and `BUSY` now count the word being read from the
-table's SRAM). The mend goes into the layout as an ECO patch of three gates,
-which sign-off's equivalence check proves against the committed RTL on the
-routed database (run 34). The first ECO run with the patch also held the
-tiles' inputs to 25 ps more hold, and its reroute did not converge (4,946
-markers after six iterations), so that margin is taken out again. The second
-run converged in 1 h 19 min to the same three markers of `record[401]`, and
-its extraction reads func setup −25.2 ps at five endpoints (run 31: −74.8 ps
-at 303), hold −15.3 ps and 18 slew misses (run 31: 69). Sign-off's
-equivalence and RTL items pass on that database. Its swap stage chose two
-size changes among its flavour swaps, which a routed cell can't take, so
-the stage must be limited to same-size swaps before the final stage and a
-whole sign-off run, and until then the routed top of
-record is run 31's, on which the equivalence item fails and the RTL and
-gate-level items are expected to (not run; see `signoff/pending`).
+The layout is synthesised from a copy of the RTL with the mend's patch taken
+out, and sign-off proves the final netlist against a synthesis of the
+committed RTL: the equivalence, RTL and gate-level items pass on it.
 
 The RTL is frozen at commit d4b16c9, with the later changes that
 `doc/design_review.rst` gives their reasons for (R9, R13, R3 in commits
@@ -58,18 +49,18 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
 | tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
-| top function: bench, coverage, equivalence, crossings | closed | pass in the top's sign-off run; bench and coverage pass again on the registered `wave_ready` and on R14's table | runs/25, 26, 29 | |
-| top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table; 26 of 30 before | runs/26, 29 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
-| top layout: LVS | open | one short, VDD to `record[401]`, at the router's via stack inside `u_tile_13`; 0 of 71,859 nets open (6 of 7 items pass) | runs/32 | the short is the routing marker below |
-| top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run; die 303,846 um2 against 304,000 | runs/25, 30 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
-| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; the worst nodes lie on the top rows of the channel between the tile rows, under tap 59's root buffer and 16 of its delay buffers that the clock balancing placed in a cluster about 5 um long |
-| top clocks: port-register skew and clock slew | closed | skew 40.9 ps against 46.9; clock slew 29.0 ps against 60 at TT (run 24: 97.5 ps) | runs/25 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
-| top setup | closed | func +2.6 ps at SS in sign-off, shift +2,754.2 ps, met at TT and FF (run 30 before the ECO: −51.3 ps) | runs/30, 31, 32 | the rerouted top read −74.8 ps, 297 endpoints behind the moved reset register, whose hold buffers stood ahead of its functional load; 19 flavour swaps took it to +5.1 ps |
-| top hold | open | −14.5 ps at FF in sign-off, both modes, on nine endpoints, dispatch lane and broadcast registers into `u_tile_9` and `u_tile_11` | runs/31, 32, 34 | the ECO's hold repair read the lane registers' launch clock 26.6 ps late, on parasitics that a clock net kept from before the ECO split its leaf, and left these paths alone; SLVT on the two tiles' clock delay buffers takes −14.5 to −10.2 ps without a route (trial); 25 ps more hold at the tiles' inputs added 982 hold buffers and the reroute did not converge |
-| top slew | open | 69 pins at SS in sign-off (14 at TT, 13 at FF), worst 417.6 ps against 320 (run 30 before the ECO: 348) | runs/31, 32, 34 | the moved reset register's scan net and long dispatch nets that the ECO's repair reads as met on its estimate; the ECO of run 34 repairs slew to 80% of the limit and gives the scan successor its own buffer, and its extraction reads 18 misses (not signed off) |
-| top routing | no violation | after the ECO: 3 router markers (one via stack of `record[401]` inside `u_tile_13`) after 58 iterations, none above M7; run 30 before the ECO: 6 M6 markers, the sampled DRC windows pass | runs/30, 31 |
-| `STATUS.TABLE_EMPTY` | open (layout) | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it | runs/33, 34 | the routed top predates the mend; the ECO adds it as three gates, proved by sign-off's equivalence item on the routed database (6 of 6; 5 of 6 without the patch, on `busy` and `status_table_empty`), and on the rerouted ECO database of run 34 (6 of 6, and the RTL item 7 of 7); that database is not yet signed off |
-| top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 31's final database | runs/31 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
+| top function: bench, coverage, equivalence, RTL, gate-level, crossings | closed | pass in the top's whole sign-off run, on the final netlist against the committed RTL (bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7) | runs/25, 26, 29, 35 | |
+| top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table and on the table status mend; 26 of 30 before | runs/26, 29, 35 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
+| top layout: LVS | closed | 7 of 7 items pass: no open, no short (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/35 | the wire repair took `record[401]`'s via stack out of `u_tile_13` (run 32: one short, VDD to `record[401]`) |
+| top layout: DRC windows, grid, macros, outline, top signal layer | closed | pass in the top's sign-off run (616 of 3,080 DRC windows); die 303,846 um2 against 304,000 | runs/25, 30, 35 | grid built after the row cut (run 20); the ECO saves before its extraction and routes up to M7 (7a8a4a8) |
+| top static drop | open (estimate) | VSS 2.14% against 2.0% at the register tree's root buffer between the tile rows; VDD 1.32% (run 25: VDD 1.30%, VSS 1.89%) | runs/32, 35 | each tile at its own run's 12.53 mW, 2 mW a SRAM from the typical-only view; the worst nodes lie on the top rows of the channel between the tile rows, under tap 59's root buffer and 16 of its delay buffers that the clock balancing placed in a cluster about 5 um long |
+| top clocks: port-register skew and clock slew | closed | port-register skew 33.3 ps against 46.9 at SS; clock slew 54.2 ps against 60 at TT, at `u_dispatch/lane_triangle[35]` (run 25: 40.9 and 29.0 ps) | runs/25, 35 | register clock balanced on route-corrected arrivals (run 22); the ECO splits clock leaves whose registers stand over 30 um from their buffer |
+| top setup | closed | func +2.6 ps at SS in sign-off (`wave_ready` into `link_ready`), +85.6 ps at TT, +123.2 ps at FF; shift +2,754.4 ps at SS | runs/30, 31, 32, 35 | the swap stage's faster data cells took the extracted −24.6 ps to +5.7 ps |
+| top hold | closed | +1.3 ps at FF in sign-off, both modes (`u_dispatch/broadcast[280]` into `u_tile_9`), +9.4 ps at TT, +18.9 ps at SS | runs/32, 34, 35 | the swap stage took −15.3 ps to +1.3 ps: five lane and broadcast registers and two column buffers one flavour slower, six capture-clock buffers ahead of tiles 9, 11 and 15 faster, one launch-clock buffer slower (run 32: −14.5 ps) |
+| top slew | closed | no pin over the 320 ps limit at SS, TT or FF in sign-off, worst `wire52806/A` 318.0 ps at SS; no capacitance miss | runs/32, 34, 35 | the slew repair's 14 buffers on the 14 nets with misses after the ECO (18 pins, run 35; run 32: 69 pins) |
+| top routing | closed | sign-off's routing item passes (6 of 6); the detailed routes of the wire and slew repairs end with no marker, none above M7 | runs/35 | the wire repair (run 32: three markers of `record[401]`'s via stack inside `u_tile_13`) |
+| `STATUS.TABLE_EMPTY` | closed | mended in the RTL (9226fe3): the top bench's `test=axi` reads `STATUS` across the table's last SRAM read in 64 cases and fails before the mend (10 of 318 reads show `TABLE_EMPTY` with a word in the table) and passes after it; the routed top carries the mend, and sign-off's equiv, rtl and gatesim items pass on it | runs/33, 34, 35 | the ECO adds the mend as three gates (5 of 6 equiv items without the patch, on `busy` and `status_table_empty`) |
+| top views in `views/` | closed | abstract, Liberty at SS, TT and FF, SDC of both modes, from run 35's final database | runs/35 | written one corner and one mode a session; the shift SDC holds `scan_en` at the scan flops' SE pins; `check-views-top` passes |
 
 Each open item stands with its figure and cause in `signoff/pending`. The run
 records in `runs/` give the history of each figure.
@@ -77,7 +68,8 @@ records in `runs/` give the history of each figure.
 ## Targets and results
 
 Figures of run 23 were taken at commit 31d72f6, those of run 24 at commit
-cb64460 and those of run 25 at commit 410b98d, those of run 30 at d420078 and those of run 31 at 48de648.
+cb64460 and those of run 25 at commit 410b98d, those of run 30 at d420078, those of run 31 at 48de648 and
+those of run 35 at 2859aae.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,19 +88,19 @@ cb64460 and those of run 25 at commit 410b98d, those of run 30 at d420078 and th
 | tile static IR drop | 1% | 0.33% (2.3 mV) | runs/10 |
 | tile outline | 1:2.5 at 58% starting utilization | core 43.794 x 109.620 um (1:2.503), 57.9% | runs/10, `make check-floorplan-tile-final` |
 | tile scan chains | every flop, shifted end to end | 4 chains of 814 | `make scan-tile` |
-| top setup WNS, extracted | 0 ps | func +5.1 ps at SS on the swap stage's extraction, +5.5 ps on the final stage's (run 30 without the ECO, sign-off: −51.3 ps SS, +220.5 ps TT, +251.7 ps FF; shift +3,289.1 ps) | runs/30, 31 |
-| top hold WNS, extracted | 0 ps | −14.6 ps at FF on the final stage's extraction, nine endpoints (run 30 without the ECO, sign-off: −9.9, −12.9 and −31.1 ps at SS, TT and FF, both modes) | runs/30, 31 |
-| top port-register skew | at most 46.9 ps | 40.9 ps (run 23: 42.2 ps) | runs/25 |
-| top clock slew | at most 60 ps at TT | 29.0 ps (run 24: 97.5 ps on 8 of 8,907 clock pins) | runs/25 |
+| top setup WNS, extracted | 0 ps | sign-off: func +2.6 ps at SS, +85.6 ps at TT, +123.2 ps at FF; shift +2,754.4 ps at SS; the final stage's extraction +5.7 ps (run 30 without the ECO, sign-off: −51.3 ps SS) | runs/30, 35 |
+| top hold WNS, extracted | 0 ps | sign-off: +1.3 ps at FF, +9.4 ps at TT, +18.9 ps at SS, both modes; the final stage's extraction +1.3 ps (run 30 without the ECO, sign-off: −31.1 ps at FF) | runs/30, 35 |
+| top port-register skew | at most 46.9 ps | 33.3 ps at SS (run 25: 40.9 ps) | runs/25, 35 |
+| top clock slew | at most 60 ps at TT | 54.2 ps (run 25: 29.0 ps; run 24: 97.5 ps on 8 of 8,907 clock pins) | runs/25, 35 |
 | top register groups | within 30 ps of their mean | taps' means within 25.5 ps (global-route guides) | runs/22 |
-| top slew and capacitance | Liberty and SDC limits | 69 slew pins at SS on the ECO's extraction (run 30 without the ECO, sign-off: 348 at SS, 23 at TT, 19 at FF); no capacitance miss | runs/30, 31 |
-| top static IR drop | 2.0% a rail | VDD 1.30%, VSS 1.89% (estimates) | runs/25 |
-| top power, sustained workload, TT | reported | 325.1 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 30.2 of which clock tree 6.7 | runs/25, `make power-levels-top` |
+| top slew and capacitance | Liberty and SDC limits | sign-off: no slew or capacitance miss at SS, TT or FF, worst slew 318.0 ps against 320 at SS (run 32: 69 slew pins at SS) | runs/32, 35 |
+| top static IR drop | 2.0% a rail | VDD 1.32%, VSS 2.14% (estimates; run 25: VDD 1.30%, VSS 1.89%) | runs/25, 35 |
+| top power, sustained workload, TT | reported | 335.3 mW (estimate) in run 35's sign-off run, of which the top's clock tree 8.5 mW; run 25: 325.1 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 30.2 of which clock tree 6.7 | runs/25, 35, `make power-levels-top` |
 | top's own cells | 28,000 planned, 42,000 in synthesis | 27,957 synthesized | runs/25 |
 | top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), die 303,846 um2, channels of 11.340 to 11.934 um | runs/25, `make check-floorplan-top-final` |
-| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 1,505 clones chained, SLVT 0.6% (388 of 64,753 cells) | runs/31, `make check-route-top` |
-| top scan chains | every flop, shifted end to end | 8 chains through every tile segment, 11,498 top flops, SCAN PASS | runs/31, `make scan-top` |
-| top routing | no violation | after the ECO: 1 router marker (M6 spacing) after 64 iterations, 1,925,543 um, none above M7; the sampled DRC windows pass (runs/25); before it: clean (runs/23) | runs/23, runs/25 |
+| top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 1,505 clones chained, SLVT 0.8% (506 of 65,164 cells) | runs/35, `make check-route-top` |
+| top scan chains | every flop, shifted end to end | 8 chains through every tile segment, 11,498 top flops, SCAN PASS | runs/35, `make scan-top` |
+| top routing | no violation | sign-off's routing item passes on run 35's final top, 2,230,087 um, none above M7; the sampled DRC windows pass | runs/35 |
 
 Figures from the top bench rest on the behavioural SRAM model. Timing figures
 that involve the SRAMs rest on their typical-only view and are estimates.
@@ -204,7 +196,7 @@ database, and rebuilds a stage when the content of its inputs changes:
 |---|---|
 | `place-tile`, `place-top` | databases to placement, `report-*` their summary |
 | `synth-top-rtl` | a synthesis of the committed top RTL, which sign-off's equivalence check reads (below) |
-| `route-tile`, `route-top` | clock tree, global and detailed route, the top's ECO (`flow/tess_top/eco.tcl`), filler, final database, netlist, SPEF and SDC |
+| `route-tile`, `route-top` | clock tree, global and detailed route, the top's ECO (`flow/tess_top/eco.tcl`), its wire and slew repairs (`eco_wire.tcl`, `eco_slew.tcl`) and flavour swaps (`eco_vt.tcl`), filler, final database, netlist, SPEF and SDC |
 | `gds-tile`, `gds-top` | the GDS, merged by the platform's KLayout script |
 | `gds-top ECO=0` | the top's detailed route taken to fill, final and GDS without its ECO, to read the route alone; the fill stage's stamp records the choice, so a build folder that switches rebuilds from the fill stage |
 | `views-tile` | the tile's LEF abstract and a Liberty view per corner, each corner in a session of its own |
@@ -221,7 +213,16 @@ The top's layout is synthesised from a copy of the RTL with
 did not need a new placement and route. The ECO stage adds the mend as gates
 (`flow/tess_top/eco_patch.tcl`), and `signoff/tess_top.toml` names the
 synthesis of the committed RTL as the netlist that the final one is proved
-equal to. A patch that no longer comes out of the RTL stops the build.
+equal to. A patch that no longer comes out of the RTL stops the build. The
+layout's stamps also hash the top's SDC with `flow/tess_top/rst_n_comment.patch`
+taken out, a change of comment lines alone, so that the comment's correction
+left the routed top current; the build stops if such a patch changes any
+other line.
+
+The wire repair (`flow/tess_top/eco_wire.tcl`) is written for the route of
+run 34 and stops on any other guides of `record[401]`: the ECO closes the M6
+strip along each tile's east edge only after its global route, so a guide
+that crosses it can be left without a legal route.
 
 The project's own scripts cover what `signoff` does not check. Each has a
 target that feeds it a bad input and expects it to fail.
@@ -243,15 +244,16 @@ runs 15 and 16) and every bad-input target (each fails as it should, in
 earlier sessions; `check-floorplan-bad-keepout` in run 18,
 `check-floorplan-bad-wire` in run 25, `check-floorplan-bad-lanes` in run 29).
 The floorplan check holds each lane to its 20 um slot about the centre since
-run 29. On run 31's final top, after the ECO and the swap stage:
-`check-floorplan-top-final`, `check-route-top`, `check-views-top` and
-`scan-top` pass. `xcheck-top-netlist` was not run on it. `flat-timing` has
-not run on the rebuilt top: until 6bad782 every session stopped on two lines
-left from an earlier rewrite of the shift constant; on run 25's top it failed
-on setup in func mode and on hold at FF, with the top's own figures (runs/25
-and `signoff/pending`). `check-floorplan-top-final` fails on run 24's
-database, whose ECO left signal wire on M8. `make views-top update-views-top`
-wrote the top's views in `views/` from run 31's final database.
+run 29. On run 35's final top, after the ECO, the wire and slew repairs and
+the swap stage: `check-floorplan-top-final`, `check-route-top`,
+`check-views-top` and `scan-top` pass. `flat-timing` fails in func mode at
+SS (setup −67.9 ps, all 16 violators inside the tiles, none at the top) and
+at FF in both modes (hold −10.3 ps into `u_tile_10`'s first stage), where
+the top's own timing through the tile's Liberty view meets both, and passes
+in shift mode at SS (`signoff/pending`, `flat-timing`). `xcheck-top-netlist`
+was not run on it. `check-floorplan-top-final` fails on run 24's database,
+whose ECO left signal wire on M8. `make views-top update-views-top` wrote
+the top's views in `views/` from run 35's final database.
 `mutant-reach` passes and `mutant-reach-bad` fails on each of its five
 inputs, as it should (below). `queue-equiv` passes, and `queue-equiv-bad` and
 `queue-equiv-no-rule` fail on each of their inputs, as they should (below).
