@@ -137,7 +137,8 @@ $(BUILD)/$(1)/db/4_cts.odb: $(BUILD)/$(1)/stamps/4_cts $(BUILD)/$(1)/db/3_place.
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/db/3_place.odb,$$@,4_cts,$(2),$(4))
 
 $(BUILD)/$(1)/stamps/5_1_grt: FORCE
-	$$(call stamp,$$@,flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl) $(call level_trim_scripts,$(1)) $(LATE_SCRIPTS))
+	$$(call stamp,$$@,flow/global_route.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/edge_strips.tcl) \
+		$(call level_trim_scripts,$(1)) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_1_grt.odb: $(BUILD)/$(1)/stamps/5_1_grt $(BUILD)/$(1)/db/4_cts.odb
 	$$(call run_stage,$(1),flow/global_route.tcl,$(BUILD)/$(1)/db/4_cts.odb,$$@,5_1_grt,$(2),$(4))
 
@@ -151,7 +152,7 @@ $(BUILD)/$(1)/db/5_2_route.odb: $(BUILD)/$(1)/stamps/5_2_route $(BUILD)/$(1)/db/
 ifneq ($(wildcard flow/$(1)/eco.tcl),)
 $(BUILD)/$(1)/stamps/5_2_eco: FORCE $(call layout_copy_target,$(1))
 	$$(call stamp,$$@,flow/$(1)/eco.tcl flow/$(1)/eco_extract.tcl $(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_place.tcl \
-		flow/$(1)/eco_patch.tcl) \
+		flow/$(1)/eco_patch.tcl flow/$(1)/edge_strips.tcl) \
 		$(call level_clock_scripts,$(1)) flow/clone.tcl $(LATE_SCRIPTS) \
 		constraints/$(1).func.sdc constraints/tess_common.sdc,,$(call layout_copy,$(1)))
 $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_route.odb
@@ -161,10 +162,11 @@ $(BUILD)/$(1)/db/5_2_eco.odb: $(BUILD)/$(1)/stamps/5_2_eco $(BUILD)/$(1)/db/5_2_
 		$(2) ECO_SPEF=$(BUILD)/$(1)/results/5_2_route.spef,$(4))
 	@rm -f $(BUILD)/$(1)/results/5_2_route.spef
 
-# Wire repair on the ECO's routed database (flow/tess_top/eco_wire.tcl): new guides and a route for the nets that
-# the ECO's reroute left with router markers, every other wire in place
+# Wire repair on the ECO's routed database (flow/tess_top/eco_wire.tcl): new guides and a route for each signal net
+# that a marker of the ECO's detailed route names, every other wire in place; with no marker the database goes on
+# unchanged
 $(BUILD)/$(1)/stamps/5_2_wire: FORCE
-	$$(call stamp,$$@,flow/$(1)/eco_wire.tcl $(LATE_SCRIPTS))
+	$$(call stamp,$$@,flow/$(1)/eco_wire.tcl $(wildcard flow/$(1)/edge_strips.tcl flow/$(1)/route_layers.tcl) $(LATE_SCRIPTS))
 $(BUILD)/$(1)/db/5_2_wire.odb: $(BUILD)/$(1)/stamps/5_2_wire $(BUILD)/$(1)/db/5_2_eco.odb
 	$$(call run_stage,$(1),flow/$(1)/eco_wire.tcl,$(BUILD)/$(1)/db/5_2_eco.odb,$$@,5_2_wire,$(2),$(4))
 

@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# The M6 strips along the tiles' east edges are closed from the global-route stage on (flow/tess_top/edge_strips.tcl),
+# so that every guide and wire keeps out of them; the incremental global routes and the reroute below need them too
+source flow/tess_top/edge_strips.tcl
+check_tile_edge_strips M6
+
 # Report the routed top with extracted parasitics in both modes
 proc report_extracted {title} {
     global platform reports
@@ -130,46 +135,6 @@ foreach net [$block getNets] {
     incr unwired
 }
 puts "eco: [llength [$block getInsts]] instances, took the wires off $unwired nets"
-
-# Close the M6 strip along each tile's edge that the tile abstract's M6 obstruction leaves open
-# The abstract (views/tess_tile.lef) blocks M6 from x 0 to 45.023 um of its 45.954 um width and has no M6 signal pin,
-# so a 0.931 um strip of M6 stays open along each tile's east edge. Every marker of the routes of runs 25, 28 and 30 is
-# an M6 wire end in that strip, shorted to or too near the obstruction (runs/30). The strip leads nowhere: M6 runs
-# east-west, so a wire in it can only end there. An obstruction over it keeps the top's M6 wire ends outside the
-# tile. It is made here, after the last global route, so that only the detailed router reads it.
-proc block_tile_edge_strips {layer_name} {
-    set block [ord::get_db_block]
-    set layer [[$block getTech] findLayer $layer_name]
-    set made 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getName] ne "tess_tile"} continue
-        if {[$inst getOrient] ne "R0"} { stop "tile [$inst getName] is not placed R0" }
-        set covered_left {}
-        set covered_right {}
-        foreach obs [$master getObstructions] {
-            if {[$obs getTechLayer] eq "NULL" || [[$obs getTechLayer] getName] ne $layer_name} continue
-            lappend covered_left [$obs xMin]
-            lappend covered_right [$obs xMax]
-        }
-        if {[llength $covered_left] != 1} { stop "tile abstract has [llength $covered_left] $layer_name obstructions, not one" }
-        set box [$inst getBBox]
-        set origin_x [lindex [$inst getOrigin] 0]
-        set obs_left [expr {$origin_x + [lindex $covered_left 0]}]
-        set obs_right [expr {$origin_x + [lindex $covered_right 0]}]
-        if {$obs_left > [$box xMin]} {
-            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $obs_left [$box yMax]
-            incr made
-        }
-        if {$obs_right < [$box xMax]} {
-            odb::dbObstruction_create $block $layer $obs_right [$box yMin] [$box xMax] [$box yMax]
-            incr made
-        }
-    }
-    if {$made == 0} { stop "no $layer_name strip found along any tile's edge" }
-    puts "eco: $made $layer_name obstructions over the tiles' open edge strips"
-}
-block_tile_edge_strips M6
 
 # Route the design on the route stage's layers
 limit_routing_layers

@@ -1,98 +1,147 @@
-# Top wire repair on the ECO's routed database: new guides and a route for the nets that the ECO's reroute left
-# with router markers
+# Top wire repair on the ECO's routed database: a new global and detailed route for each signal net that a marker
+# of the ECO's detailed route names, with every other wire in place
 #
-# The ECO (flow/tess_top/eco.tcl) closes the open M6 strip along each tile's east edge only after its global route,
-# so that the detailed router alone reads the obstruction. A guide that crosses the strip on M6 can then not be
-# routed as planned. record[401] runs from u_tile_12's out_record[17] on M6 along the channel between the tile rows,
-# down M7 over u_tile_13's east edge (gcell column x 514.14 to 514.71 um) and east on M6 across the strip to its
-# wire buffer in the channel beside the tile. The router had no legal way down inside that guide and left one via
-# stack inside u_tile_13's M4 to M6 obstructions: three markers, and the short to the tile's VDD that sign-off's LVS
-# finds (runs/31, runs/34).
-#
-# This stage moves each such guide's M7 column to its buffer's gcell column, out of the tile, takes the net's wire
-# off and lets the detailed router route it again with every other wire in place. It stops if a net's guides are
-# not the ones it was written for, so it changes nothing on another route.
+# The ECO (flow/tess_top/eco.tcl) takes every signal wire off and routes the top again, and its detailed router can
+# end with a few markers that its last iterations did not clear. The router leaves them in the database it saves
+# (marker category DRC, source DRT). This stage reads them from its input database, so it acts on whatever route the
+# ECO made:
+# - with no marker, the database goes on unchanged;
+# - otherwise each signal net that a marker names loses its wire and guides, the global router gives it new guides
+#   (on a routed database it routes only the nets without a wire, and keeps every other net's guides) around the
+#   tiles' closed edge strips (flow/tess_top/edge_strips.tcl), and the detailed router routes those nets with every
+#   other wire in place.
+# A marker that names no signal net (a supply or an obstruction alone) can't be repaired by a route and is reported.
+# The stage does not stop on the markers that are left: it reports their count, and sign-off's routing and LVS items
+# judge the database.
 
 source flow/late.tcl
 load_late_stage $::env(STAGE_INPUT) 1
+source flow/tess_top/edge_strips.tcl
 set block [ord::get_db_block]
-set tech [$block getTech]
 set reports $::env(REPORTS)
 file mkdir $reports
+set summary_path $reports/5_2_wire_markers.txt
 
-# The net, its guides as routed (layer, via layer, box in database units, whether it covers a pin) and the guides
-# to route it with
-set repairs {
-    {record\[401\]}
-}
-set old_guides {
-    {M5 M5 477090 222870 477660 227430 1}
-    {M5 M6 477090 222870 477660 223440 0}
-    {M6 M6 477090 222870 514710 223440 0}
-    {M6 M7 514140 222870 514710 223440 0}
-    {M7 M7 514140 161880 514710 223440 0}
-    {M6 M7 514140 161880 514710 162450 0}
-    {M6 M6 514140 161880 516990 162450 0}
-    {M5 M6 516420 161880 516990 162450 0}
-    {M4 M5 516420 161880 516990 162450 0}
-    {M3 M4 516420 161880 516990 162450 0}
-    {M2 M3 516420 161880 516990 162450 0}
-    {M1 M2 516420 161880 516990 162450 1}
-}
-# The M6 run along the channel goes on to the buffer's column, and M7 comes down there, clear of u_tile_13
-set new_guides {
-    {M5 M5 477090 222870 477660 227430 1}
-    {M5 M6 477090 222870 477660 223440 0}
-    {M6 M6 477090 222870 516990 223440 0}
-    {M6 M7 516420 222870 516990 223440 0}
-    {M7 M7 516420 161880 516990 223440 0}
-    {M6 M7 516420 161880 516990 162450 0}
-    {M5 M6 516420 161880 516990 162450 0}
-    {M4 M5 516420 161880 516990 162450 0}
-    {M3 M4 516420 161880 516990 162450 0}
-    {M2 M3 516420 161880 516990 162450 0}
-    {M1 M2 516420 161880 516990 162450 1}
-}
-
-proc guide_list {net} {
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+# The detailed router's markers in the database, as a list {type layer names} a marker, where names are the signal
+# nets that the marker names
+# Marker sources can't be listed from Tcl, so the category is written as JSON (tag: a name for the file) and read
+# back. A database without the router's category can't tell whether its route is clean, so the stage stops on it.
+package require json
+proc router_markers {tag} {
+    global reports
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} { stop "the database has no DRC marker category from the detailed router" }
+    set path $reports/5_2_wire_markers_$tag.json
+    $category writeJSON $path
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {[catch {json::json2dict $text} tree]} { stop "the router's markers in $path do not parse: $tree" }
+    if {![dict exists $tree DRC]} { stop "$path holds no DRC category" }
+    set markers [category_markers $block DRC [dict get $tree DRC]]
+    set expected [$category getMarkerCount]
+    if {[llength $markers] != $expected} {
+        stop "$path holds [llength $markers] markers, the database's category $expected"
     }
-    return [lsort $guides]
+    return $markers
 }
 
-foreach name $repairs {
+# The markers of one category of the JSON tree and of the categories under it
+proc category_markers {block name tree} {
+    set markers {}
+    if {[dict exists $tree violations]} {
+        foreach violation [dict get $tree violations] {
+            set nets {}
+            if {![dict exists $violation sources]} { stop "a marker of $name has no sources field" }
+            foreach source [dict get $violation sources] {
+                if {[dict get $source type] ne "net"} continue
+                set net [$block findNet [dict get $source name]]
+                if {$net eq "NULL"} { stop "a marker names net [dict get $source name], which the database does not hold" }
+                if {[$net isSpecial]} continue
+                lappend nets [$net getName]
+            }
+            set layer [expr {[dict exists $violation layer] ? [dict get $violation layer] : "-"}]
+            lappend markers [list $name $layer [lsort -unique $nets]]
+        }
+    }
+    if {[dict exists $tree category]} {
+        dict for {sub subtree} [dict get $tree category] {
+            lappend markers {*}[category_markers $block $sub $subtree]
+        }
+    }
+    return $markers
+}
+
+# The signal nets that a list of markers names, and the count of markers that name none
+proc marker_nets {markers} {
+    set nets {}
+    set unnamed 0
+    foreach marker $markers {
+        lassign $marker type layer names
+        if {[llength $names] == 0} { incr unnamed }
+        lappend nets {*}$names
+    }
+    return [list [lsort -unique $nets] $unnamed]
+}
+
+set markers [router_markers before]
+lassign [marker_nets $markers] nets unnamed
+set summary [open $summary_path w]
+puts $summary "# written by flow/tess_top/eco_wire.tcl (stage 5_2_wire): the detailed router's markers before and after the repair"
+puts $summary "before: [llength $markers] markers, [llength $nets] signal nets named, $unnamed markers that name no signal net"
+foreach marker $markers { puts $summary "  before: [join $marker { }]" }
+puts "eco_wire: the ECO's route left [llength $markers] markers on [llength $nets] signal nets ($unnamed name none)"
+
+if {[llength $nets] == 0} {
+    if {[llength $markers] > 0} {
+        puts "eco_wire: no marker names a signal net, so no route can repair them; the database goes on unchanged"
+    } else {
+        puts "eco_wire: no markers; the database goes on unchanged"
+    }
+    puts $summary "after: no repair made"
+    close $summary
+    save_stage $::env(STAGE_OUTPUT)
+    exit 0
+}
+
+# New guides for the named nets
+# On a routed database the global router routes only the nets without a wire and keeps every other net's guides, so
+# each named net loses its wire and guides first. The layers and reserves are the global-route stage's, and the
+# tiles' edge strips are closed.
+check_tile_edge_strips M6
+foreach name $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL"} { stop "no net $name" }
-    if {[guide_list $net] ne [lsort $old_guides]} {
-        stop "the guides of $name are not the ones this repair was written for: [guide_list $net]"
-    }
-    if {[$net getWire] eq "NULL"} { stop "$name has no wire" }
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-    foreach guide $new_guides {
-        lassign $guide layer_name via_name x0 y0 x1 y1 to_term
-        set layer [$tech findLayer $layer_name]
-        set via_layer [$tech findLayer $via_name]
-        set box [odb::Rect]
-        $box init $x0 $y0 $x1 $y1
-        set made [odb::dbGuide_create $net $layer $via_layer $box 0]
-        if {$made eq "NULL"} { stop "no guide made on $layer_name for $name" }
-        $made setIsConnectedToTerm $to_term
-    }
-    puts "eco_wire: $name unwired, [llength $new_guides] guides written"
+    puts "eco_wire: $name unwired for a new route"
+}
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+source flow/tess_top/route_layers.tcl
+global_route -congestion_report_file $reports/5_2_wire_congestion.rpt -verbose
+foreach name $nets {
+    if {[llength [[$block findNet $name] getGuides]] == 0} { stop "$name has no guides after the global route" }
 }
 
-# Route the nets without wires; every other wire stays as the input's router left it
+# Route the unwired nets; every other wire stays as the ECO's router left it
 limit_routing_layers
 set_thread_count 8
 detailed_route -output_drc $reports/5_2_wire_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/5_2_wire_antennas.txt
 if {![design_is_routed]} { stop "the design has unrouted nets after the wire repair" }
-foreach name $repairs {
+foreach name $nets {
     if {[[$block findNet $name] getWire] eq "NULL"} { stop "$name has no wire after the repair" }
+}
+
+set left [router_markers after]
+lassign [marker_nets $left] left_nets left_unnamed
+puts $summary "after: [llength $left] markers, [llength $left_nets] signal nets named, $left_unnamed markers that name no signal net"
+foreach marker $left { puts $summary "  after: [join $marker { }]" }
+close $summary
+if {[llength $left] > 0} {
+    puts "eco_wire: [llength $left] markers are left after the repair ($summary_path); sign-off's routing and LVS items judge them"
+} else {
+    puts "eco_wire: no markers are left after the repair"
 }
 save_stage $::env(STAGE_OUTPUT)

@@ -38,3 +38,8 @@ proc repair_at_global_route {} {
     repair_design
     report_stage_slack "slew repaired again, flow"
 }
+
+# Close the M6 strip along each tile's east edge before the first global route, so that no guide, and no wire of
+# the detailed routes that follow, ends in it (flow/tess_top/edge_strips.tcl)
+source flow/tess_top/edge_strips.tcl
+block_tile_edge_strips M6
