@@ -17,7 +17,10 @@ each rebuild since, last in runs/29). The top is routed to GDS with an ECO
 stage, a wire repair, a slew repair and a flavour-swap stage after routing
 (runs/34, runs/35), and its whole sign-off run gives SIGNOFF OPEN (runs/35):
 timing, slew, LVS and routing pass, and the static VSS drop (an estimate) and
-the mutant draw stay open (below). Each figure below
+the mutant draw stay open (below). Run 35 was built by the flow of commit
+2859aae; the committed flow closes the tiles' M6 edge strips before the
+top's first global route and repairs whatever router markers the ECO leaves,
+so its own top is a new build, not yet signed off (runs/36). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 

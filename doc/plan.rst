@@ -648,17 +648,22 @@ up to 30% over it that the repair had read as met. The moved reset
 register's scan successor gets a buffer of its own beside the register, so
 that its hold buffers stand on that branch alone.
 
-Ahead of its full reroute the ECO blocks M6 over the 0.931 um strip along
-each tile's east edge that the tile abstract's M6 obstruction leaves open,
-since that strip leads nowhere and every earlier router marker lay in it
-(runs/30, runs/31). Three stages follow on the rerouted database, none of
-which routes the design again:
+The global-route stage blocks M6 over the 0.931 um strip along each tile's
+east edge that the tile abstract's M6 obstruction leaves open
+(``flow/tess_top/edge_strips.tcl``), before its first route, since that strip
+leads nowhere and every router marker of runs/25, runs/28 and runs/30 lay in
+it; the guides and wires of every later route keep out of it, and the ECO
+checks that the strips are closed before it routes. Three stages follow on
+the ECO's rerouted database, none of which routes the design again:
 
-* A wire repair (``flow/tess_top/eco_wire.tcl``) gives ``record[401]``, whose
-  global-route guide crossed that strip on M6 and left a via stack inside
-  ``u_tile_13``, a guide down the wire buffer's own gcell column, and routes
-  that net alone with every other wire in place. It is written for run 34's
-  route and stops on any other guides.
+* A wire repair (``flow/tess_top/eco_wire.tcl``) reads the detailed router's
+  markers from the ECO's database. With none it passes the database on;
+  otherwise each signal net that a marker names loses its wire and guides,
+  is globally routed alone and routed again with every other wire in place,
+  and the markers left are reported for sign-off to judge. In runs/35, on
+  the flow of commit 2859aae, whose ECO closed the strips only after its
+  global route, it gave ``record[401]``, whose guide crossed a strip on M6,
+  a guide down its wire buffer's gcell column.
 * A slew repair (``flow/tess_top/eco_slew.tcl``) puts one buffer halfway
   between the driver and the pins that miss the slew limit on each net of
   the extraction, legalizes the buffers with every other cell locked and

@@ -20,9 +20,9 @@ The top was rebuilt from synthesis on the same RTL (run 29) and routed (run
 commit 9226fe3 as a patch of three gates, splits long clock leaves, moves the
 south reset register beside its loads, repairs slew, setup and hold and
 routes the whole design again (run 34). Three stages follow on the routed
-database, and none of them routes the design again: a wire repair gives
-`record[401]` a guide clear of `u_tile_13`'s obstructions and routes that net
-alone, a slew repair puts a buffer on each net whose extracted wire leaves a
+database, and none of them routes the design again: in run 35 a wire repair
+gave `record[401]` a guide clear of `u_tile_13`'s obstructions and routed that
+net alone, a slew repair puts a buffer on each net whose extracted wire leaves a
 pin over the slew limit and routes those nets alone, and a swap stage swaps
 cells between the kit's flavours of one size to repair setup and hold (run
 35). The whole sign-off run of that top (run 35) gives SIGNOFF OPEN: 28
@@ -31,6 +31,15 @@ at SS, +1.3 ps hold at FF), and two stay open on `signoff/pending`: the
 static VSS drop reads 2.14% against 2.0% (an estimate, at a cluster of clock
 buffers between the tile rows), and the mutant draw stays at 25 of 30 against
 a bar of 85%.
+
+Run 35 was built by the flow at commit 2859aae. The flow as committed now
+differs from it in three stages of the top: the global-route stage closes the
+M6 strip along each tile's east edge before its first route, the ECO checks
+that the strips are closed, and the wire repair acts on whatever markers the
+ECO's route leaves in its database, in place of one net's guides. A clean
+build with that flow therefore makes a new top, which has not yet been routed
+or signed off (run 36 records how far its rebuild has gone); the figures of
+the top below are run 35's.
 
 The layout is synthesised from a copy of the RTL with the mend's patch taken
 out, and sign-off proves the final netlist against a synthesis of the
@@ -219,10 +228,18 @@ taken out, a change of comment lines alone, so that the comment's correction
 left the routed top current; the build stops if such a patch changes any
 other line.
 
-The wire repair (`flow/tess_top/eco_wire.tcl`) is written for the route of
-run 34 and stops on any other guides of `record[401]`: the ECO closes the M6
-strip along each tile's east edge only after its global route, so a guide
-that crosses it can be left without a legal route.
+The top's global-route stage closes the M6 strip along each tile's east edge
+(`flow/tess_top/edge_strips.tcl`), which the tile abstract leaves open and
+which leads nowhere, before its first route, so that no guide or wire of
+either router ends in it. The wire repair (`flow/tess_top/eco_wire.tcl`)
+reads the detailed router's markers from the ECO's database: with none it
+passes the database on; otherwise each signal net that a marker names gets
+new guides and a new route with every other wire in place, and what is left
+is reported in `5_2_wire_markers.txt` for sign-off's routing and LVS items
+to judge. It stops on a database without the router's markers.
+`scripts/trials/eco_wire_gcd.sh` runs it on ORFS's gcd with the cases in
+`tests/cases/eco_wire` (a clean route, a marker on one net, and a database
+without the markers, which must stop it).
 
 The project's own scripts cover what `signoff` does not check. Each has a
 target that feeds it a bad input and expects it to fail.
