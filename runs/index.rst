@@ -80,6 +80,11 @@ Run 35: run 34's ECO database after the wire repair, the slew repair and the
 swap stage, whole sign-off run (SIGNOFF OPEN: mutants and the drop); WNS is
 func setup at SS, hold the worst over the three corners (FF); DRC is the
 sign-off routing item's marker count.
+Run 36: both levels from an empty build folder with the flow of 5809409
+(the tiles' M6 edge strips closed before the top's global route); the tile's
+sign-off run gives SIGNOFF PASS with run 29's figures and views; the top's
+WNS, TNS and hold are func mode on its global-route guides (hold at FF), and
+its detailed route was still running when the session's work landed.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -121,4 +126,7 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 33    top        bench           —           —              —         —          —      —               ``33-top-bench-status-sweep.rst``
 34    top        ECO, patch      −25.2       −47.6          −15.3     0          3      —               ``34-top-status-eco.rst``
 35    top        sign-off        +2.6        0              +1.3      —          0      10,755 cells    ``35-top-wire-slew-vt.rst``
+36    both       tile sign-off;  −22.1       −59.6          −9.9      0          —      —               ``36-clean-rebuild.rst``
+                 top global
+                 route
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
