@@ -64,13 +64,14 @@ open::
 
    iteration              0                 1
    run 30                 33,422 (35 min)   10,314 (41 min)
-   run 36                 31,678 (61 min)   19,811 at 60% (34 min), still running
+   run 36                 31,678 (61 min)   9,957 (60 min)
 
 Iteration 0 of run 36 used 7 h 45 min of processor time in 61 min, eight
 threads' worth, so the longer time is this machine's speed, not a stall.
-Its violations (shorts, spacing and end-of-line keep-out) lie on every layer
-from M2 to M7, as in run 30's first iterations; whether the route ends with
-no marker in the strips, as it should now, is not known yet.
+Iteration 2 was running at landing. The violations of iteration 0 (shorts,
+spacing and end-of-line keep-out) lie on every layer from M2 to M7, as in
+run 30's first iterations. Whether the route ends with no marker, and none in
+the strips, is not known yet.
 
 The wire repair on the flow's gcd
 ---------------------------------
