@@ -78,7 +78,7 @@ records in `runs/` give the history of each figure.
 ## Targets and results
 
 Figures of run 23 were taken at commit 31d72f6, those of run 24 at commit
-cb64460 and those of run 25 at commit 410b98d, those of run 30 at d420078, those of run 31 at 48de648 and
+cb64460 and those of run 25 at commit 410b98d, those of run 29 at dc8a576, those of run 30 at d420078, those of run 31 at 48de648 and
 those of run 35 at 2859aae.
 
 | target | specification | measured | run |
@@ -86,8 +86,8 @@ those of run 35 at 2859aae.
 | full waves per 16 cycles, factors 16 and up, link ready | at least 15 in every 16 consecutive cycles | 15.94 over the stretch, at least 15 in every window, with a burst of 72 factor-16 patches into the idle block | runs/29, top bench `test=workload` |
 | first wave behind patches of factor 16 and up, link ready | by the later of E + `TILE_LATENCY` + 7 and the cycle after the last wave ahead | every one of 86 | runs/29, top bench `test=workload` |
 | full table refilled on every cycle, link ready | the plan's figures | 1,000 waves per 1,000 cycles from factor 4 up, 333 at factors 1 to 3 | runs/29, top bench `test=full` |
-| the same after staging has filled, factor 17 | at least 15 | 15.47 | runs/25, top bench `test=staging_conflict` |
-| ready cycles carrying a wave while waves wait, `wave_ready` low one cycle in eight and at random | every one | 100.0% and 100.0% | runs/25, top bench `test=backpressure` |
+| the same after staging has filled, factor 17 | at least 15 | 15.47 | runs/35 (`runs/signoff.csv`), top bench `test=staging_conflict` |
+| ready cycles carrying a wave while waves wait, `wave_ready` low one cycle in eight and at random | every one | 100.0% and 100.0% | runs/35 (`runs/signoff.csv`), top bench `test=backpressure` |
 | first wave from an idle block | at most 27 cycles | 20 | runs/29, top bench `test=workload` |
 | tile latency, fixed | at most 17 | 13 | tile bench, every run |
 | tile sign-off | SIGNOFF PASS | PASS, both modes, slow and fast corners, views rebuilt equal | runs/10, repeated in runs/15, 16 and 29 |
@@ -102,12 +102,12 @@ those of run 35 at 2859aae.
 | top hold WNS, extracted | 0 ps | sign-off: +1.3 ps at FF, +9.4 ps at TT, +18.9 ps at SS, both modes; the final stage's extraction +1.3 ps (run 30 without the ECO, sign-off: −31.1 ps at FF) | runs/30, 35 |
 | top port-register skew | at most 46.9 ps | 33.3 ps at SS (run 25: 40.9 ps) | runs/25, 35 |
 | top clock slew | at most 60 ps at TT | 54.2 ps (run 25: 29.0 ps; run 24: 97.5 ps on 8 of 8,907 clock pins) | runs/25, 35 |
-| top register groups | within 30 ps of their mean | taps' means within 25.5 ps (global-route guides) | runs/22 |
+| top register groups | within 30 ps of their mean | missed on one tap: taps' means 656.5 to 707.4 ps against the registers' mean of 695.8 ps on the global-route guides, `clock_register_tap_37` (43 registers) 39.3 ps below it | runs/29 |
 | top slew and capacitance | Liberty and SDC limits | sign-off: no slew or capacitance miss at SS, TT or FF, worst slew 318.0 ps against 320 at SS (run 32: 69 slew pins at SS) | runs/32, 35 |
 | top static IR drop | 2.0% a rail | VDD 1.32%, VSS 2.14% (estimates; run 25: VDD 1.30%, VSS 1.89%) | runs/25, 35 |
 | top power, sustained workload, TT | reported | 335.3 mW (estimate) in run 35's sign-off run, of which the top's clock tree 8.5 mW; run 25: 325.1 mW: tiles 200.5, SRAMs 94.4 (estimate), top cells 30.2 of which clock tree 6.7 | runs/25, 35, `make power-levels-top` |
-| top's own cells | 28,000 planned, 42,000 in synthesis | 27,957 synthesized | runs/25 |
-| top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), die 303,846 um2, channels of 11.340 to 11.934 um | runs/25, `make check-floorplan-top-final` |
+| top's own cells | 28,000 planned, 42,000 in synthesis | 40,401 synthesized | runs/35 (`runs/signoff.csv`) |
+| top outline | 1.6:1, 12 um channels, die at most 304,000 um2 | core 692.064 x 432.000 um (1.602:1), 298,972 um2; die 303,846 um2; channels of 11.340 to 11.934 um | runs/25 (sides and channels), 35 (areas, `runs/signoff.csv`), `make check-floorplan-top-final` |
 | top register fanout, clones, SLVT after route | at most 24 sinks, clones chained, SLVT at most 32% | 24 sinks, 1,505 clones chained, SLVT 0.8% (506 of 65,164 cells) | runs/35, `make check-route-top` |
 | top scan chains | every flop, shifted end to end | 8 chains through every tile segment, 11,498 top flops, SCAN PASS | runs/35, `make scan-top` |
 | top routing | no violation | sign-off's routing item passes on run 35's final top, 2,230,087 um, none above M7; the sampled DRC windows pass | runs/35 |
