@@ -85,6 +85,10 @@ Run 36: both levels from an empty build folder with the flow of 5809409
 sign-off run gives SIGNOFF PASS with run 29's figures and views; the top's
 WNS, TNS and hold are func mode on its global-route guides (hold at FF), and
 its detailed route was still running when the session's work landed.
+Run 37: both levels from an empty build folder again, flow of c835172; the
+tile as in run 36; the top's WNS, TNS and hold are func mode on its
+global-route guides (hold at FF), and DRC is its detailed route's marker
+count; its ECO was rerouting when the session's work landed.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -128,5 +132,8 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 35    top        sign-off        +2.6        0              +1.3      —          0      10,755 cells    ``35-top-wire-slew-vt.rst``
 36    both       tile sign-off;  −22.1       −59.6          −9.9      0          —      —               ``36-clean-rebuild.rst``
                  top global
+                 route
+37    both       tile sign-off;  −19.3       −19.3          −10.1     0          0      —               ``37-clean-route.rst``
+                 top detailed
                  route
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
