@@ -425,3 +425,10 @@ include mk/views_top.mk
 
 own-checks: scan-tile scan-top xcheck-tile xcheck-top check-route-tile check-route-top \
 	check-floorplan-tile-final check-floorplan-top-final flat-timing
+
+# Under make signoff the own checks of the layouts wait for the layouts that they read, so that make -j runs them after
+# the flow and not on a build folder that has none. Called alone, they read the databases as they stand.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+scan-tile xcheck-tile-netlist check-route-tile check-floorplan-tile-final: | $(TILE)/results/6_final.gds
+scan-top xcheck-top-netlist check-route-top check-floorplan-top-final flat-timing: | $(TOP)/results/6_final.gds
+endif
