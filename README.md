@@ -240,7 +240,10 @@ is reported in `5_2_wire_markers.txt` for sign-off's routing and LVS items
 to judge. It stops on a database without the router's markers.
 `scripts/trials/eco_wire_gcd.sh` runs it on ORFS's gcd with the cases in
 `tests/cases/eco_wire` (a clean route, a marker on one net, and a database
-without the markers, which must stop it).
+without the markers, which must stop it). Run 35's wire repair, written for
+`record[401]`'s guides on that route alone, is kept as
+`scripts/trials/eco_wire_run35.tcl`: make and CI do not call it, and it runs at
+commit 2859aae, where make ran it as `flow/tess_top/eco_wire.tcl`.
 
 The project's own scripts cover what `signoff` does not check. Each has a
 target that feeds it a bad input and expects it to fail.
