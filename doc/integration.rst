@@ -20,8 +20,8 @@ timing, slew, LVS and routing pass, and the static VSS drop (an estimate) and
 the mutant draw stay open (below). Run 35 was built by the flow of commit
 2859aae; the committed flow closes the tiles' M6 edge strips before the
 top's first global route and repairs whatever router markers the ECO leaves,
-so its own top is a new build, routed but not yet through its ECO or signed
-off (runs/37). Each figure below
+so its own top is a new build, taken by ``make signoff`` through its route,
+ECO and wire repair but not yet signed off (runs/38). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 

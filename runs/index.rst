@@ -89,6 +89,11 @@ Run 37: both levels from an empty build folder again, flow of c835172; the
 tile as in run 36; the top's WNS, TNS and hold are func mode on its
 global-route guides (hold at FF), and DRC is its detailed route's marker
 count; its ECO was rerouting when the session's work landed.
+Run 38: ``make -j2 -k signoff`` from an empty build folder at b4389d4; the
+tile's sign-off run gives SIGNOFF PASS with run 29's figures; the top's WNS,
+TNS and hold are func mode on the ECO's own extraction (SS; hold the worse
+corner), DRC is the ECO's reroute's marker count; the slew stage was running
+when the session's work landed.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -136,4 +141,7 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 37    both       tile sign-off;  −19.3       −19.3          −10.1     0          0      —               ``37-clean-route.rst``
                  top detailed
                  route
+38    both       tile sign-off;  −18.5       −48.3          −0.6      0          0      —               ``38-clean-eco.rst``
+                 top ECO, wire
+                 repair
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================

@@ -12,8 +12,9 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 ![routed top, run 35](runs/35-top-wire-slew-vt.png)
 
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
-938 ps: first in run 10, and on each rebuild since, last in run 29 on the RTL
-of commit dc8a576 with the shift mode's constant at the scan flops' SE pins.
+938 ps: first in run 10, and on each rebuild since, with run 29's figures on
+the RTL of commit dc8a576 (the shift mode's constant at the scan flops' SE
+pins), last in run 38 under `make signoff` from an empty build folder.
 
 The top was rebuilt from synthesis on the same RTL (run 29) and routed (run
 30). Its ECO stage on the routed database adds the table status mend of
@@ -37,9 +38,9 @@ differs from it in three stages of the top: the global-route stage closes the
 M6 strip along each tile's east edge before its first route, the ECO checks
 that the strips are closed, and the wire repair acts on whatever markers the
 ECO's route leaves in its database, in place of one net's guides. A clean
-build with that flow therefore makes a new top, which has been routed with no
-marker but has not yet been through its ECO or signed off (run 37 records how
-far its rebuild has gone); the figures of the top below are run 35's.
+build with that flow therefore makes a new top. `make signoff` from an empty build folder (run 38) has taken it through the detailed route and the ECO, both with no marker, and through the wire repair, which found nothing to repair; its slew and swap stages, final stage, GDS, views and whole sign-off run have not yet ended, so the committed flow's top has not reached sign-off. The last finished layout of the top is run 35's (RTL of
+dc8a576 with the table status patch of 9226fe3, flow of 2859aae), and the
+figures of the top below are run 35's.
 
 The layout is synthesised from a copy of the RTL with the mend's patch taken
 out, and sign-off proves the final netlist against a synthesis of the
@@ -57,8 +58,8 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
-| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
-| top from the committed flow | open | rebuilt from an empty build folder up to its ECO's reroute (run 37): the global route with the tiles' edge strips closed converges with no overflow (func setup −19.3 ps and hold −10.1 ps on its guides), and the detailed route ends with no marker after 11 iterations; the ECO's database, the wire, slew and swap stages, the final stage and the whole sign-off run of this top are still to come | runs/36, 37 | the top's global-route stage, ECO and wire repair changed after run 35 (5809409), so run 35's layout is not what the flow now makes; the rows below are run 35's |
+| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29, 38 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
+| top from the committed flow | open | rebuilt by `make signoff` from an empty build folder at one commit (run 38) through the ECO and the wire repair: the global route with the tiles' edge strips closed converges with no overflow (func setup −19.3 ps, hold −10.1 ps on its guides), the detailed route and the ECO's full reroute each end with no marker, and the wire repair finds no marker and passes the database on; the ECO's extracted func setup reads −18.5 ps with 10 slew violators, for the slew and swap stages that follow; the slew and swap stages, the final stage, the GDS, the top's views and its whole sign-off run had not ended when this was written | runs/36, 37, 38 | the top's global-route stage, ECO and wire repair changed after run 35 (5809409), so run 35's layout is not what the flow now makes; the rows below are run 35's |
 | top function: bench, coverage, equivalence, RTL, gate-level, crossings | closed | pass in the top's whole sign-off run, on the final netlist against the committed RTL (bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7) | runs/25, 26, 29, 35 | |
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table and on the table status mend; 26 of 30 before | runs/26, 29, 35 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
 | top layout: LVS | closed | 7 of 7 items pass: no open, no short (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/35 | the wire repair took `record[401]`'s via stack out of `u_tile_13` (run 32: one short, VDD to `record[401]`) |
