@@ -21,7 +21,7 @@ the mutant draw stay open (below). Run 35 was built by the flow of commit
 2859aae; the committed flow closes the tiles' M6 edge strips before the
 top's first global route and repairs whatever router markers the ECO leaves,
 so its own top is a new build, taken by ``make signoff`` through its route,
-ECO and wire repair but not yet signed off (runs/38). Each figure below
+ECO and wire repair but not yet signed off (runs/38, runs/39). Each figure below
 names the run that made it. The pin map, the port budgets and the supply pins
 follow from the committed floorplan and grid scripts and the constraints.
 

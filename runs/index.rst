@@ -94,6 +94,11 @@ tile's sign-off run gives SIGNOFF PASS with run 29's figures; the top's WNS,
 TNS and hold are func mode on the ECO's own extraction (SS; hold the worse
 corner), DRC is the ECO's reroute's marker count; the slew stage was running
 when the session's work landed.
+Run 39: ``make -j2 -k signoff`` from an empty build folder at a364ca2 (run
+38's flow) on another machine; the tile's sign-off run gives SIGNOFF PASS with
+run 29's figures; the top's WNS, TNS and hold are func mode on its
+global-route guides (hold at FF), and DRC is its detailed route's marker
+count; the ECO's full reroute was running when the session's work landed.
 
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================
 run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow   DRC    area (um2)      record
@@ -144,4 +149,7 @@ run   level      stage reached   WNS (ps)    TNS (ps)       hold      overflow  
 38    both       tile sign-off;  −18.5       −48.3          −0.6      0          0      —               ``38-clean-eco.rst``
                  top ECO, wire
                  repair
+39    both       tile sign-off;  −19.3       −28.0          −3.1      0          4      —               ``39-clean-route-markers.rst``
+                 top detailed
+                 route
 ====  =========  ==============  ==========  =============  ========  =========  =====  ==============  ===========================

@@ -14,7 +14,7 @@ slave. The core clock is 938 ps at the slow corner (SS, 0.63 V, 100 C).
 The design is not signed off. The tile gives SIGNOFF PASS in both modes at
 938 ps: first in run 10, and on each rebuild since, with run 29's figures on
 the RTL of commit dc8a576 (the shift mode's constant at the scan flops' SE
-pins), last in run 38 under `make signoff` from an empty build folder.
+pins), last in runs 38 and 39 under `make signoff` from an empty build folder.
 
 The top was rebuilt from synthesis on the same RTL (run 29) and routed (run
 30). Its ECO stage on the routed database adds the table status mend of
@@ -38,7 +38,11 @@ differs from it in three stages of the top: the global-route stage closes the
 M6 strip along each tile's east edge before its first route, the ECO checks
 that the strips are closed, and the wire repair acts on whatever markers the
 ECO's route leaves in its database, in place of one net's guides. A clean
-build with that flow therefore makes a new top. `make signoff` from an empty build folder (run 38) has taken it through the detailed route and the ECO, both with no marker, and through the wire repair, which found nothing to repair; its slew and swap stages, final stage, GDS, views and whole sign-off run have not yet ended, so the committed flow's top has not reached sign-off. The last finished layout of the top is run 35's (RTL of
+build with that flow therefore makes a new top, and `make signoff` from an empty build
+folder has not yet ended at it: the furthest build (run 38) went through the
+detailed route, the ECO and the wire repair and was stopped in the slew stage
+by the end of its session, and run 39, on another machine, was at the end of its ECO's full reroute, with 8 markers after 54 of 64 iterations, when this was written.
+So the committed flow's top has not reached sign-off. The last finished layout of the top is run 35's (RTL of
 dc8a576 with the table status patch of 9226fe3, flow of 2859aae), and the
 figures of the top below are run 35's.
 
@@ -58,8 +62,8 @@ unchanged cycle for cycle (`make queue-equiv`), and the link is narrowed to
 
 | item | state | figure | run | cause, or what closed it |
 |---|---|---|---|---|
-| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29, 38 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
-| top from the committed flow | open | rebuilt by `make signoff` from an empty build folder at one commit (run 38) through the ECO and the wire repair: the global route with the tiles' edge strips closed converges with no overflow (func setup −19.3 ps, hold −10.1 ps on its guides), the detailed route and the ECO's full reroute each end with no marker, and the wire repair finds no marker and passes the database on; the ECO's extracted func setup reads −18.5 ps with 10 slew violators, for the slew and swap stages that follow; the slew and swap stages, the final stage, the GDS, the top's views and its whole sign-off run had not ended when this was written | runs/36, 37, 38 | the top's global-route stage, ECO and wire repair changed after run 35 (5809409), so run 35's layout is not what the flow now makes; the rows below are run 35's |
+| tile | closed | SIGNOFF PASS, both modes, slow and fast corners; release bars applied | runs/10, 15, 16, 25, 26, 29, 38, 39 | run 29 with the shift mode's constant at the scan flops, which times the registers behind clock gates |
+| top from the committed flow | open | `make signoff` from an empty build folder at one commit has not ended at the top. Run 38 went through the detailed route and the ECO's full reroute, each with no marker, and the wire repair, which found none; the ECO's extraction read func setup −18.5 ps and 10 slew violators, and the slew stage was stopped by the session's end. Run 39, on another machine, made a different top from the same flow (its first global route's figures differ): func setup −19.3 ps and hold −3.1 ps on its global route's guides, and four markers after its detailed route, three of them where the global route passed one net's via stack through M6 inside a tile's outline, which the tile's obstruction and the closed strip leave shut (the global-route stage does not keep guides out of it; the wire repair's new guides for such nets, made alone, kept out in a trial); it was at the end of its ECO's full reroute, with 8 markers after 54 of 64 iterations, when this was written | runs/36, 37, 38, 39 | the top's global-route stage, ECO and wire repair changed after run 35 (5809409), so run 35's layout is not what the flow now makes; the rows below are run 35's |
 | top function: bench, coverage, equivalence, RTL, gate-level, crossings | closed | pass in the top's whole sign-off run, on the final netlist against the committed RTL (bench 16 of 16, gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7) | runs/25, 26, 29, 35 | |
 | top mutants | open | 25 of 30 caught (83.3%, bar 85%) on the registered `wave_ready`, the same draw on R14's table and on the table status mend; 26 of 30 before | runs/26, 29, 35 | the draw moved with the RTL; survivors 14, 24, 25 and 31 are searched out of reach, 20 is reached only from rare power-up states (below) |
 | top layout: LVS | closed | 7 of 7 items pass: no open, no short (metal and vias traced to the cells' pins; the kit has no LVS deck) | runs/35 | the wire repair took `record[401]`'s via stack out of `u_tile_13` (run 32: one short, VDD to `record[401]`) |
